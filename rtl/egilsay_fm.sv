@@ -109,6 +109,7 @@ module egilsay_fm #(
   fm_ctrl u_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ctrl_enable   (ctrl_enable),
     .ratio_reg     (ratio_reg),
     .mp_waiting    (mp_beat_valid),
