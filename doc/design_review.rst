@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. Each finding below was shown with a
+concrete failing case, and the plan was fixed before the RTL was written. A
+second reading of the plan found the cases marked R2. The last column names
+the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Keypoints offered back to back wait in a port buffer for the gather's
+       four-cycle slot, so from the fourth keypoint on the latency from
+       acceptance to scoreboard write is 25 cycles against 20.
+     - high
+     - ``kp_ready`` is a registered credit for the gather's next slot, so an
+       accepted keypoint starts at once (A + 18).
+     - latency assertions in the gather, reduction and scoreboard, active in
+       every testbench run
+   * - 2
+     - Sixteen entries of one keypoint on one bank fill the 32-entry
+       candidate queue, and a full flag cannot stop the two or three cell
+       reads in flight, so candidates are lost.
+     - high
+     - Cell reads stall while fewer than 12 pool entries are free.
+     - testbench run ``hotspot``, bit-exact against the model
+   * - 3
+     - A drain that learns of ``mr_ready`` a cycle late needs two cycles a
+       record (batch 4,136 cycles), and AHB inputs that all land in pin flops
+       leave no way to insert a wait state or an ERROR in the first data
+       cycle.
+     - high
+     - ``mr_ready`` drives the output register's enable, and the AHB
+       address-phase inputs feed ``hreadyout``, ``hresp`` and the address
+       registers through one level of logic.
+     - testbench runs ``random`` (drain under random ``mr_ready``),
+       ``ahb`` and ``workload`` (throughput figure)
+   * - 4
+     - A short core reset during an AHB write clears the acknowledge before
+       the AHB side sees it, so the write is done twice; a short AHB reset
+       leaves the acknowledge high, so the next read returns old data.
+     - high
+     - Each reset is carried into the other domain and stretched past a
+       handshake round trip, an in-flight transfer ends with ERROR, the core
+       acts only on a request edge after its reset, and no request rises
+       while the acknowledge is high.
+     - testbench runs ``core_reset`` and ``ahb_reset``
+   * - 5
+     - A batch with no map points or no keypoints cannot be sent, so every
+       later batch is misaligned.
+     - high
+     - Bit 286 marks an empty beat, which with last set closes the phase
+       without an item.
+     - testbench run ``empty``
+   * - 6
+     - A keypoint with no candidate never closes, so the drain hangs or drops
+       a match.
+     - medium
+     - The gather sends an end marker for every keypoint, and the reduction
+       closes on it.
+     - testbench run ``empty``
+   * - 7
+     - A 14 um lane channel leaves rows of 10 um after the halos, which get no
+       well taps, and has no room for the read-data registers and SRAM hold
+       buffers.
+     - high
+     - Channels are 20 um, and the SRAM clock pins sit on an early branch of
+       the tree so that skew covers their hold.
+     - tap rule in the early sign-off run on the placed database, the CI
+       floorplan check; the hold-buffer count after the first clock tree
+   * - 8
+     - With free-running flops and pin-gated registers, idle power is 26% and
+       quarter load 44% of full load.
+     - high
+     - Two levels of gating, unit gates closed whenever their unit is idle,
+       at most 2% of flops free-running, no gate on fewer than about eight
+       flops.
+     - power script on the placed and then the routed database, three
+       windows of the ``workload`` run
+   * - 9
+     - 48,000 cells cannot fit 5,800 um2, since the scan flops alone take
+       3,390 um2; at a realistic 7,000 um2 the utilization is 58%.
+     - medium
+     - The estimate is 7,000 um2 and the core about 437 x 87 um; the outline
+       is fixed at RTL freeze from the scan-mapped netlist.
+     - floorplan check at the floorplan of the frozen netlist
+   * - 10
+     - ``kp_ready`` on a free-running flop and the data flops behind a gate
+       differ by 40 to 80 ps of clock arrival, beyond the 30 ps target.
+     - medium
+     - All registers of a port sit at the same clock-gate depth, and gated
+       branches are balanced by the tree builder.
+     - sign-off clocks check and the port-skew figure after the clock tree
+   * - 11
+     - The kit's fakeram Verilog ORs a write into the old word, and its
+       register-file model has one port and no mask, so a second batch fails
+       bit-exactness.
+     - high
+     - Each SRAM wrapper's macro has its own behavioural model.
+     - testbench run ``rewrite``
+   * - R2-1
+     - A load that ends at the 512th map point leaves a closing beat in the
+       port buffer, which then closes the next batch's load, and every later
+       batch is misaligned.
+     - high
+     - A phase ends only on a beat with last; items after the 512th are
+       accepted and discarded. The same rule holds for keypoints.
+     - testbench run ``corners``
+   * - R2-2
+     - Unit gates held open for the whole match phase leave a constant power
+       that uses up the quarter-load budget.
+     - high
+     - Tile and reduction gates open from registered pipeline occupancy.
+     - power script, quarter-load window
+   * - R2-3
+     - A reset of one domain clears crossing data that the other domain is
+       about to sample, so a read returns 0 with OKAY or a write stores mixed
+       bits.
+     - high
+     - The crossing's holding registers have no reset and load only for a new
+       handshake; a transfer acknowledged before a core reset completes with
+       OKAY.
+     - testbench runs ``core_reset`` and ``ahb_reset``
+   * - R2-4
+     - An AHB transfer in the first cycle after ``hresetn`` rises meets the
+       slave's still-active synchronized reset, and is lost with OKAY.
+     - high
+     - Address-phase capture samples ``hresetn`` directly, and a captured
+       transfer waits in wait states until the slave leaves reset.
+     - testbench run ``ahb_reset``
