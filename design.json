@@ -27,24 +27,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "egilsay_fm_tb",
-    "files": ["tb/fm_model.sv", "tb/fm_stim.sv", "tb/egilsay_fm_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/fm_model.sv",
+      "tb/fm_stim.sv",
+      "tb/egilsay_fm_tb.sv"
+    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=model",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hotspot",
+      "+test=empty",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=ahb",
+      "+test=corners",
+      "+test=rewrite"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fm_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/egilsay_fm.sdc"]},
-  "goal": {"figure": "bench_batch_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/egilsay_fm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_batch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
