@@ -23,8 +23,11 @@ Clocks and resets
      - AHB reset, active low, asserted at any time and released after an
        ``hclk`` edge as AHB-Lite requires
 
-Every register of the block has a synchronous reset. The core logic leaves
-reset two ``clk`` edges after ``rst_n`` rises. The AHB slave samples
+Every register of the block has a synchronous reset. ``rst_n`` must be held
+low for at least four ``clk`` cycles and ``hresetn`` for at least four
+``hclk`` cycles, because gated registers see the reset only once their clock
+gates have opened. The core logic leaves reset two ``clk`` edges after
+``rst_n`` rises. The AHB slave samples
 ``hresetn`` directly for its address phase and leaves reset for the rest two
 ``hclk`` edges after ``hresetn`` rises.
 

@@ -151,9 +151,8 @@ module fm_binner #(
   assign merge_full  = merge_count[2];
   assign merge_base  = (merge_stale && write_cell == merge_cell) ? write_word : cl_rdata;
 
-  always_comb begin
-    merged_word = merge_base;
-    merged_word[16*merge_count[1:0] +: 16] = merge_entry;
+  for (genvar e = 0; e < 4; e++) begin : g_merge
+    assign merged_word[16*e +: 16] = (merge_count[1:0] == e) ? merge_entry : merge_base[16*e +: 16];
   end
 
   // APPEND STAGE THREE: WRITE

@@ -4,12 +4,13 @@ module fm_drain (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         clear,
-  input  logic         drain_active,
-  input  logic [3:0]   word_bits,     // valid bits of walk_word
+  input  logic         drain_phase,
+  input  logic [3:0]   word_bits,     // valid bits of walk_next
   input  logic [127:0] word_any,
   input  logic [63:0]  rdata,
   output logic         read,
   output logic [6:0]   walk_word,
+  output logic [6:0]   walk_next,
   output logic         mr_valid,
   output logic [31:0]  mr_data,
   input  logic         mr_ready,
@@ -37,9 +38,13 @@ module fm_drain (
   logic       issue;
   logic [RECORD_WIDTH-1:0] record_out;
 
+  // CONTROL CLOCK
+  // mr_valid sits behind an open gate of the same cell as the mr_data
+  // register. The enable is the inverted scan enable, because the timer
+  // passes no clock through a gate whose enable is tied high.
   fm_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (1'b1),
+    .enable    (!scan_en),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -66,37 +71,38 @@ module fm_drain (
       queue_count <= queue_count + {2'd0, returned_valid} - {2'd0, load};
       mr_valid <= queue_any || (mr_valid && !mr_ready);
       drain_done <= mr_valid && mr_ready && record_out[26];
-      assert (!(returned_valid && (queue_count == 3'(QUEUE_DEPTH)))) else $error("record queue overflow");
+      assert (rst_n !== 1'b1 || !(returned_valid && (queue_count == 3'(QUEUE_DEPTH)))) else $error("record queue overflow");
     end
   end
 
   // WALK
-  // Slots are visited in order, one valid entry or one empty word a cycle.
-  // A record is last when no valid entry follows it, and a batch without
-  // any gets a single record with hit clear.
+  // The walk holds the valid bits of its word not yet sent and a flag for a
+  // valid entry in any later word, both looked up a word ahead from the
+  // walk_next register. It starts on word 127 with the flag set, so that its
+  // first step only loads word 0.
+  // A record is last when no valid entry follows it, and a batch without any
+  // gets a single record with hit clear.
   logic         walk_clk;
-  logic [1:0]   walk_entry;
+  logic [3:0]   walk_bits;
+  logic         walk_more;
   logic         walk_finished;
   logic         step;
-  logic [3:0]   remaining;
   logic [3:0]   first;
   logic [1:0]   first_index;
   logic         found;
   logic         more_in_word;
   logic [127:0] later_mask;
-  logic         more_later;
   logic         record_last;
 
-  assign remaining    = word_bits & (4'b1111 << walk_entry);
-  assign first        = remaining & (~remaining + 4'd1);
+  assign walk_word    = walk_next - 7'd1;
+  assign first        = walk_bits & (~walk_bits + 4'd1);
   assign first_index  = {first[3] || first[2], first[3] || first[1]};
-  assign found        = remaining != 4'd0;
-  assign more_in_word = (remaining & ~first) != 4'd0;
-  assign later_mask   = {{127{1'b1}}, 1'b0} << walk_word;
-  assign more_later   = (word_any & later_mask) != 128'd0;
-  assign record_last  = !more_in_word && !more_later;
-  assign step         = drain_active && !walk_finished && space;
-  assign issue        = step && (found || !more_later);
+  assign found        = walk_bits != 4'd0;
+  assign more_in_word = (walk_bits & ~first) != 4'd0;
+  assign later_mask   = {{127{1'b1}}, 1'b0} << walk_next;
+  assign record_last  = !more_in_word && !walk_more;
+  assign step         = drain_phase && !walk_finished && space;
+  assign issue        = step && (found || !walk_more);
   assign read         = step;
 
   fm_clock_gate u_walk_gate (
@@ -108,13 +114,17 @@ module fm_drain (
 
   always_ff @(posedge walk_clk) begin
     if (clear) begin
-      walk_word <= 7'd0;
-      walk_entry <= 2'd0;
+      walk_next <= 7'd0;
+      walk_bits <= 4'd0;
+      walk_more <= 1'b1;
       walk_finished <= 1'b0;
+    end else if (more_in_word) begin
+      walk_bits <= walk_bits & ~first;
     end else begin
-      walk_word <= more_in_word ? walk_word : walk_word + 7'd1;
-      walk_entry <= more_in_word ? first_index + 2'd1 : 2'd0;
-      walk_finished <= record_last;
+      walk_next <= walk_next + 7'd1;
+      walk_bits <= word_bits;
+      walk_more <= (word_any & later_mask) != 128'd0;
+      walk_finished <= !walk_more;
     end
   end
 

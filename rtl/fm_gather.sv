@@ -33,8 +33,8 @@ module fm_gather #(
   localparam int POOL  = 32;
 
   // UNIT CLOCK
-  // The enable resets to 1 so that the gated control flops see reset. It
-  // also opens for the edge after batch_start, which clears the batch state.
+  // The enable resets high so that reset reaches the gated flops. It also
+  // opens for the edge after batch_start, which clears the batch state.
   logic unit_enable;
   logic batch_clear;
   logic unit_clk;
@@ -56,6 +56,20 @@ module fm_gather #(
     .gated_clk (unit_clk)
   );
 
+  // PORT CLOCK
+  // Flops fed by the keypoint pins get a gate of their own, so they sit at
+  // the same clock depth as the slot registers. The gate is opened by the
+  // inverted scan enable, not a constant, since the timer stops a clock at a
+  // gate whose enable is tied high.
+  logic port_clk;
+
+  fm_clock_gate u_port_gate (
+    .clk       (unit_clk),
+    .enable    (!scan_en),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
   // KEYPOINT PORT
   logic accept;
   logic item_accept;
@@ -66,7 +80,7 @@ module fm_gather #(
   assign item_accept = accept && !kp_data[286] && !keypoint_count[9];
   assign last_accept = accept && kp_data[287];
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       last_seen <= 1'b0;
       keypoint_count <= 10'd0;
@@ -114,7 +128,7 @@ module fm_gather #(
     assign kp_beat[q] = beat;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       kp_tail <= 3'd0;
     end else if (item_accept) begin
@@ -197,7 +211,8 @@ module fm_gather #(
     end
   end
 
-  // The entry count rides one stage ahead of the word it describes.
+  // The entry count is taken while the macro reads and waits a stage for
+  // its word.
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_count <= 3'd0;
@@ -224,7 +239,7 @@ module fm_gather #(
   assign seq_free   = kp_seq == kp_tail || seq_cell[1];
   assign ready_next = match_active && !last_seen && !accept && beat_hold == 2'd0 && !kp_full && seq_free && credit_room;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       kp_ready <= 1'b0;
       beat_hold <= 2'd0;

@@ -57,7 +57,6 @@ module fm_lane (
   assign pending = accept || operand_valid || count_valid || result_valid;
 
   // OPERANDS
-  // Loaded only on a grant, so a lane without a candidate holds both operands.
   logic         operand_clk;
   logic [255:0] kp_operand;
   logic [8:0]   operand_slot;

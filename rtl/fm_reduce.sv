@@ -44,7 +44,6 @@ module fm_reduce #(
   );
 
   // END MARKER DELAY
-  // Each index stage loads only behind its marker.
   logic [END_DELAY-1:0] end_line;
 
   always_ff @(posedge unit_clk) begin

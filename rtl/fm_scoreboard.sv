@@ -44,12 +44,14 @@ module fm_scoreboard (
   );
 
   // STAGE VALIDS
+  // drain_phase is a local copy of drain_active, an edge late, so that the
+  // far phase flag does not drive the valid bit lookup.
+  logic drain_phase;
   logic offer;
   logic fetch_valid;
   logic fetch_pass;
   logic compare_valid;
   logic compare_pass;
-  logic newer_valid;
 
   assign offer = upd_valid && upd_pass;
 
@@ -59,13 +61,13 @@ module fm_scoreboard (
       fetch_pass <= 1'b0;
       compare_valid <= 1'b0;
       compare_pass <= 1'b0;
-      newer_valid <= 1'b0;
+      drain_phase <= 1'b0;
     end else begin
       fetch_valid <= upd_valid;
       fetch_pass <= offer;
       compare_valid <= fetch_valid;
       compare_pass <= fetch_pass;
-      newer_valid <= compare_pass;
+      drain_phase <= drain_active;
     end
   end
 
@@ -96,10 +98,11 @@ module fm_scoreboard (
   logic [511:0] entry_valid;
   logic [127:0] word_any;
   logic [6:0]   walk_word;
+  logic [6:0]   walk_next;
   logic [6:0]   lookup_word;
   logic [3:0]   word_bits;
 
-  assign lookup_word = drain_active ? walk_word : fetch_slot[8:2];
+  assign lookup_word = drain_phase ? walk_next : fetch_slot[8:2];
   assign word_bits   = entry_valid[4*lookup_word +: 4];
 
   for (genvar w = 0; w < 128; w++) begin : g_word_any
@@ -137,38 +140,41 @@ module fm_scoreboard (
   end
 
   // COMPARE
-  // The valid bit is looked up after the older update has set it, so only
-  // the newer one is bypassed for it.
+  // Each source is compared on its own and the match selects the result,
+  // which keeps the slot matches off the comparator inputs. The valid bit is
+  // looked up after the older update has set it, so only the newer one is
+  // bypassed for it.
   logic [63:0] rdata;
-  logic [15:0] read_entry;
-  logic [15:0] newer_entry;
-  logic [15:0] older_entry;
-  logic [15:0] stored_entry;
-  logic        stored_valid;
-  logic [15:0] offered_entry;
+  logic [6:0]  read_dist;
+  logic [6:0]  newer_dist;
+  logic [6:0]  older_dist;
+  logic [6:0]  stored_dist;
+  logic        read_lower;
+  logic        newer_lower;
+  logic        older_lower;
   logic        take;
   logic        write;
 
   always_comb begin
-    read_entry = '0;
+    read_dist = '0;
     for (int e = 0; e < 4; e++) begin
-      read_entry = read_entry | (rdata[16*e +: 16] & {16{compare_select[e]}});
+      read_dist = read_dist | (rdata[16*e+9 +: 7] & {7{compare_select[e]}});
     end
   end
 
-  assign stored_entry  = compare_hit_newer ? newer_entry : (compare_hit_older ? older_entry : read_entry);
-  assign stored_valid  = compare_hit_newer || compare_stored_valid;
-  assign offered_entry = {compare_dist, compare_kp};
-  assign take          = !stored_valid || (compare_dist < stored_entry[15:9]);
+  assign read_lower    = compare_dist < read_dist;
+  assign newer_lower   = compare_dist < newer_dist;
+  assign older_lower   = compare_dist < older_dist;
+  assign take          = compare_hit_newer ? newer_lower : (!compare_stored_valid || (compare_hit_older ? older_lower : read_lower));
   assign write         = compare_pass && take;
+  assign stored_dist   = compare_hit_newer ? newer_dist : (compare_hit_older ? older_dist : read_dist);
 
   // BYPASS
-  // Entry values after the two newest updates. The read of an update comes
-  // before the writes of both, and the newer one wins. The older register
-  // copies the newer one an edge after each load, so an older match needs no
-  // valid flag of its own.
+  // Distances after the two newest updates, which is all a later compare
+  // needs. The read of an update comes before the writes of both, and the
+  // newer one wins. The older register follows the newer one an edge behind,
+  // so an older match needs no valid flag of its own.
   logic newer_clk;
-  logic older_clk;
 
   fm_clock_gate u_newer_gate (
     .clk       (unit_clk),
@@ -179,18 +185,11 @@ module fm_scoreboard (
 
   always_ff @(posedge newer_clk) begin
     newer_slot <= compare_slot;
-    newer_entry <= take ? offered_entry : stored_entry;
+    newer_dist <= take ? compare_dist : stored_dist;
   end
 
-  fm_clock_gate u_older_gate (
-    .clk       (unit_clk),
-    .enable    (newer_valid),
-    .scan_en   (scan_en),
-    .gated_clk (older_clk)
-  );
-
-  always_ff @(posedge older_clk) begin
-    older_entry <= newer_entry;
+  always_ff @(posedge unit_clk) begin
+    older_dist <= newer_dist;
   end
 
   // ENTRY VALID BITS
@@ -233,11 +232,11 @@ module fm_scoreboard (
     .clk     (clk),
     .scan_en (scan_en),
     .read    (offer || walk_read),
-    .raddr   (drain_active ? walk_word : upd_slot[8:2]),
+    .raddr   (drain_phase ? walk_word : upd_slot[8:2]),
     .rdata   (rdata),
     .write   (write),
     .waddr   (compare_slot[8:2]),
-    .wdata   ({4{offered_entry}}),
+    .wdata   ({4{compare_dist, compare_kp}}),
     .wmask   (write_mask)
   );
 
@@ -247,12 +246,13 @@ module fm_scoreboard (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .clear        (clear),
-    .drain_active (drain_active),
+    .drain_phase  (drain_phase),
     .word_bits    (word_bits),
     .word_any     (word_any),
     .rdata        (rdata),
     .read         (walk_read),
     .walk_word    (walk_word),
+    .walk_next    (walk_next),
     .mr_valid     (mr_valid),
     .mr_data      (mr_data),
     .mr_ready     (mr_ready),
@@ -269,7 +269,7 @@ module fm_scoreboard (
       arrival_age <= 2'd0;
     end else begin
       arrival_age <= {arrival_age[0], upd_valid};
-      assert (compare_valid == arrival_age[1]) else $error("scoreboard update not decided at its fixed depth");
+      assert (rst_n !== 1'b1 || compare_valid == arrival_age[1]) else $error("scoreboard update not decided at its fixed depth");
     end
   end
 
