@@ -85,6 +85,12 @@ define run_checks
 	@cat $(FLOW_OUT)/reports/$(1)_design_checks.txt $(FLOW_OUT)/reports/$(1)_floorplan_checks.txt
 endef
 
+# NETLIST OF GLOBAL PLACEMENT
+# The equivalence check in CI reads the netlist of the last stage that CI
+# runs, with the scan flops swapped in and the chains stitched.
+$(FLOW_OUT)/3_3_place_gp.v: $(FLOW_OUT)/checks.pass flow/scripts/write_netlist.tcl
+	$(call flow_script,write_netlist.tcl,ODB_FILE=$(FLOW_ABS)/3_3_place_gp.odb NETLIST_FILE=$(FLOW_ABS)/3_3_place_gp.v,3_3_place_gp_netlist)
+
 # DETAILED PLACEMENT
 place: $(FLOW_OUT)/3_place.odb
 

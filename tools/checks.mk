@@ -1,0 +1,91 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure. Every check prints a PASS or FAIL
+# line with its figure and fails the make on a miss or on an input it cannot
+# read. The checks read what the flow left and never rebuild it.
+CHECK_OUT          := build/checks
+CHECK_ABS           = $(abspath $(CHECK_OUT))
+CHECK_THREADS      := 4
+CHECK_DESIGN       ?= $(FLOW_OUT)/3_place.odb
+UTILIZATION_DESIGN ?= $(FLOW_OUT)/2_floorplan.odb
+POWER_STAGE        ?= 3_place
+CELL_MODELS        := $(CHECK_OUT)/cells.v
+RESET_X_BENCH      := tests/reset_x_tb.sv
+BENCH_FILES        := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+.PHONY: own-checks power power-place gating vt-share utilization reset-x
+
+# Every check runs, so that one miss does not hide the others.
+own-checks:
+	@failed=; for check in power-place gating vt-share utilization reset-x; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks FAIL:$$failed"; exit 1; fi; echo "own-checks PASS"
+
+# A project script in a laypnr session with the settings of the flow. Its
+# report is shown whether it passes or not, and the end of its log when it
+# stopped without one.
+define check_script
+	@mkdir -p $(CHECK_OUT)/logs
+	@rm -f $(4)
+	@$(2) $(ORFS) NUM_CORES=$(CHECK_THREADS) LOG_DIR=$(CHECK_ABS)/logs run RUN_SCRIPT=$(abspath flow/scripts/$(1)) \
+	  RUN_LOG_NAME_STEM=$(3) > /dev/null; status=$$?; \
+	  if [ -s "$(4)" ]; then cat $(4); \
+	  elif [ $$status -ne 0 ] || [ -n "$(4)" ]; then tail -n 15 $(CHECK_OUT)/logs/$(3).log; \
+	    echo "$(3) FAIL: stopped without a result"; status=1; fi; \
+	  exit $$status
+endef
+
+# CELL MODELS
+$(CELL_MODELS): $(SYNTH_LIBS)
+	@mkdir -p $(@D)
+	gatesyn models $(addprefix --lib ,$(filter-out %/fakeram7_64x256.lib %/fakeram_256x64.lib %/fakeregfile_128x64.lib,$(shell cat $(SYNTH_LIBS)))) \
+	  -o $@ > $(CHECK_OUT)/cells.log 2>&1 || { cat $(CHECK_OUT)/cells.log; rm -f $@; exit 1; }
+
+# POWER WINDOWS
+# The workload run of the bench on the netlist of a saved stage gives the
+# activity of the full, idle and quarter windows, and each is priced on that
+# stage's database.
+define power_windows
+	@test -f $(FLOW_OUT)/$(1).odb || { echo "power_$(1) FAIL: no database $(FLOW_OUT)/$(1).odb"; exit 1; }
+	@rm -rf $(CHECK_OUT)/power_$(1)
+	@mkdir -p $(CHECK_OUT)/power_$(1)
+	$(call check_script,write_netlist.tcl,ODB_FILE=$(FLOW_ABS)/$(1).odb NETLIST_FILE=$(CHECK_ABS)/power_$(1)/netlist.v,power_$(1)_netlist,)
+	tools/power_sim.sh $(CHECK_OUT)/power_$(1) $(CHECK_OUT)/power_$(1)/netlist.v $(CELL_MODELS) $(BENCH_FILES)
+	python3 scripts/vcd_windows.py $(CHECK_OUT)/power_$(1)/workload.vcd $(CHECK_OUT)/power_$(1)/sim.log \
+	  --out $(CHECK_OUT)/power_$(1)/
+	$(call check_script,power_windows.tcl,POWER_STAGE=$(1) SAIF_DIR=$(CHECK_ABS)/power_$(1) \
+	  REPORT_FILE=$(CHECK_ABS)/power_$(1)/power.txt,power_$(1),$(CHECK_OUT)/power_$(1)/power.txt)
+endef
+
+power-place: $(CELL_MODELS)
+	$(call power_windows,3_place)
+
+power: $(CELL_MODELS)
+	$(call power_windows,$(POWER_STAGE))
+
+# CLOCK GATING, VT MIX AND UTILIZATION
+gating:
+	$(call check_script,check_gating.tcl,CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) REPORT_FILE=$(CHECK_ABS)/gating.txt,gating,$(CHECK_OUT)/gating.txt)
+
+vt-share:
+	$(call check_script,check_vt.tcl,CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) REPORT_FILE=$(CHECK_ABS)/vt_share.txt,vt_share,$(CHECK_OUT)/vt_share.txt)
+
+utilization:
+	$(call check_script,check_utilization.tcl,CHECK_DESIGN=$(abspath $(UTILIZATION_DESIGN)) \
+	  REPORT_FILE=$(CHECK_ABS)/utilization.txt,utilization,$(CHECK_OUT)/utilization.txt)
+
+# RESET TO KNOWN VALUES
+# A short four-state run of the RTL and of the synthesized netlist, from X.
+define reset_x_run
+	@poppy sim $(2) $(RESET_X_BENCH) --top reset_x_tb --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) \
+	  > $(CHECK_OUT)/reset_x/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(reset_x|ERROR)' $(CHECK_OUT)/reset_x/$(1).log | head -n 20 | sed 's/^/$(1): /'; \
+	  if [ $$status -ne 0 ] || ! grep -q '^reset_x PASS' $(CHECK_OUT)/reset_x/$(1).log; then \
+	    tail -n 5 $(CHECK_OUT)/reset_x/$(1).log; echo "reset_x FAIL on the $(1)"; exit 1; fi
+endef
+
+reset-x: $(CELL_MODELS)
+	@rm -rf $(CHECK_OUT)/reset_x
+	@mkdir -p $(CHECK_OUT)/reset_x
+	$(call reset_x_run,rtl,$(RTL_FILES) $(wildcard sim/models/*.sv))
+	@tools/gate_models.sh $(SYNTH_NETLIST) $(CHECK_OUT)/reset_x/models > $(CHECK_OUT)/reset_x/models.f
+	$(call reset_x_run,netlist,$(CELL_MODELS) -f $(CHECK_OUT)/reset_x/models.f $(SYNTH_NETLIST))
