@@ -10,3 +10,21 @@ all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The sign-off command judges the bench and its mutants; the flow runs through
+# global placement with its checks; equivalence is proved on the placed
+# netlist; the early sign-off judges constraints and taps on the placed DEF.
+SIGNOFF_CONFIG := signoff/egilsay_fm.toml
+CI_GROUPS      ?= lock,design,bench,mutants
+
+.PHONY: ci ci-signoff ci-flow
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
+
+ci-flow: build/flow/3_3_place_gp.v
+	$(MAKE) --no-print-directory eq EQ_NETLIST=build/flow/3_3_place_gp.v EQ_NAME=place_gp
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_place_gp.def --out build/signoff/early
