@@ -11,6 +11,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/scan.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench and its mutants; the flow runs through

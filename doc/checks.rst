@@ -7,9 +7,11 @@ measure. We check each of them with a short script of our own. Every check
 prints one PASS or FAIL line with its figure, and fails the make on a miss
 and on any input that it cannot read, so a check that cannot run fails too.
 ``make own-checks`` runs all five, whatever the outcome of each, and ends with
-the list of those that failed. The commands of the simulator, synthesis and
-layout tools that the checks call are kept in ``tools/checks.mk`` and the
-scripts beside it, and the results go to ``build/checks/``.
+the list of those that failed. The scan chains, which sign-off does not
+trace either, have a check of their own in ``make scan-shift``. The commands
+of the simulator, synthesis and layout tools that the checks call are kept in
+``tools/checks.mk``, ``tools/scan.mk`` and the scripts beside them, and the
+results go to ``build/checks/``.
 
 .. list-table:: Results on the placed design
    :header-rows: 1
@@ -61,6 +63,12 @@ scripts beside it, and the results go to ``build/checks/``.
      - none
      - none
      - RTL and synthesized netlist
+     - pass
+   * - ``scan-shift``
+     - chains that shift end to end
+     - all 16
+     - 16
+     - placed database
      - pass
 
 Power windows
@@ -252,6 +260,70 @@ Before that the output of each reset synchronizer is itself unknown, so an
 assertion in the branch taken out of reset fails on the first two edges,
 although nothing is wrong.
 
+Scan shift
+----------
+
+The layout stitches 16 chains by location after the first global placement
+and writes their order to ``build/flow/reports/scan_chains.tsv``. Chains 0 to
+14 hold the ``clk`` flops and chain 15 the ``hclk`` flops. The SDFH scan flop
+has only QN, so a bit that enters ``scan_in[i]`` leaves ``scan_out[i]`` after
+L rising edges, inverted when the chain length L is odd.
+
+``make scan-shift`` writes the netlist of the placed database (``SCAN_STAGE``,
+by default ``3_place``) without taps and fillers, and runs
+``tests/scan_shift_tb.sv`` on it in the four-state simulator with the same
+cell and clock gate models as the power check. The steps are:
+
+- The chain lengths and clocks are read from the stitch report and passed to
+  the testbench as plusargs. The report must have its header, positions
+  counting from 1 and one clock a chain, and it must name exactly the SDFH
+  flops of the netlist, so that a flop left off every chain fails.
+- The testbench holds ``scan_en`` at 1 and both resets inactive, and runs both
+  clocks at 10 ns with ``hclk`` a quarter period behind ``clk``.
+- All chains shift at once for 2 x 743 + 64 = 1,550 cycles (twice the
+  longest chain and 64 more). A walking one over the 16 chains is applied
+  while the longest chain fills, then random bits, so every chain carries
+  data of its own.
+- ``scan_out`` is sampled on each falling edge, and from cycle L onwards must
+  equal the bit applied L cycles earlier, inverted when L is odd. Every chain
+  is thus compared over at least L + 64 bits, and an unknown output is a
+  miss.
+
+A broken, shortened, reordered or crossed chain fails. For every failing
+chain the testbench also matches its last 64 outputs against every
+``scan_in`` of its clock at every depth up to one stage past the longest
+chain, and names what the chain has become. Chains too long for that window
+are reported as matching nothing.
+
+.. list-table:: Placed database
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - flops
+     - result
+   * - 0 to 14
+     - ``clk``
+     - 742 or 743
+     - 11,134
+     - pass
+   * - 15
+     - ``hclk``
+     - 52
+     - 52
+     - pass
+
+After repair, 337 of the 11,186 SI pins are reached through buffers or a
+pair of inverters, and the run shows that every chain keeps its polarity. The check takes 3 to 4 s, of which the simulation takes 1 to 2 s. The
+simulation has no delays, so hold on the shift paths is left to the timing of
+the shift mode at sign-off.
+
+Another netlist is checked with ``SCAN_NETLIST``, and the results go to
+``SCAN_OUT`` (by default ``build/checks/scan_shift``), for example::
+
+    make scan-shift SCAN_NETLIST=path/to/netlist.v SCAN_OUT=path/to/run
+
 Seen to fail
 ------------
 
@@ -267,3 +339,9 @@ Each check was run once on a bad input:
   stops the script.
 - ``reset-x``: the RTL with the reset of ``kp_ready`` removed gives 22
   unknown samples.
+- ``scan-shift``: the placed netlist with the SI pins of flop 100 of chain 3
+  and flop 400 of chain 9 swapped fails both chains, and chain 9 is named as
+  ``scan_in[3]`` at 442 stages. The SI pins of two neighbours in chain 5
+  swapped leave a chain of 741, and one SI tied low or left open fails its
+  chain. A report that moves the last flop of chain 3 to chain 4 fails both
+  chains, and a report cut short or missing stops before the simulation.
