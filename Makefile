@@ -14,11 +14,11 @@ include tools/checks.mk
 include tools/scan.mk
 
 # CONTINUOUS INTEGRATION
-# The sign-off command judges the bench and its mutants; the flow runs through
+# The sign-off command judges the bench, its coverage and its mutants; the flow runs through
 # global placement with its checks; equivalence is proved on the placed
 # netlist; the early sign-off judges constraints and taps on the placed DEF.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
-CI_GROUPS      ?= lock,design,bench,mutants
+CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-flow
 ci: ci-signoff ci-flow
