@@ -130,3 +130,117 @@ Drain phase
 The scoreboard reads its 128 words in order into a short record queue and
 sends one record a cycle on the ``mr_`` port. ``mr_ready`` drives the enable
 of the output register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - count
+     - macro
+     - size (um)
+     - ports
+   * - descriptor bank
+     - 8
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - one port, 64 words of 256 bits
+   * - cell-list store
+     - 1
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - one port, one word of four entries per cell
+   * - scoreboard
+     - 1
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - read port and masked write port, both on ``clk``
+
+Each macro sits in a wrapper (``fm_bank_ram``, ``fm_cell_ram``,
+``fm_score_ram``) whose register takes the read data at the edge after the
+read and holds it until the next read. That register is clocked only after a
+read, through its own clock gate. While ``scan_en`` is high every macro enable
+is forced low. The kit's Verilog of these macros cannot serve as their model,
+because the fakeram models OR a write into the old word and the register-file
+model has one port and no mask, so ``sim/models/`` holds a behavioural model
+of each. Their Liberty views are typical only, so the constraints derate them
+by 10%, and their inputs need 50 ps of hold at every corner.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the whole datapath. ``hclk`` runs only the AHB-Lite slave and the
+AHB side of the crossing, in the west control region. The two are asynchronous.
+
+The crossing is a four-phase request and acknowledge pair through two-flop
+synchronizers (``fm_sync``). The AHB side holds the address, the write flag
+and the write data in registers while the request is up, and the core side
+holds the read data while the acknowledge is up. These holding registers have
+no reset and load only for a new handshake, so a reset of one side cannot
+change data that the other side is about to sample. The core acts only on a
+request edge seen after its own reset, and the AHB side raises no request
+while the synchronized acknowledge is high.
+
+Each reset is synchronized in its own domain (``fm_reset_sync``) and carried
+into the other. The core reset is stretched in ``hclk`` past one handshake
+round trip, and while it is seen the slave answers ERROR. The AHB reset holds
+off new requests for a few ``hclk`` cycles after it ends. The slave samples
+``hresetn`` directly for its address phase, so a transfer in the first cycle
+after the reset is held in wait states and then performed. Every register has
+a synchronous reset, or none where it is always written before use, and every
+unit's clock gate is held open while the reset is asserted.
+
+The timing exceptions are the crossing's ``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold`` in both directions, the asynchronous ``rst_n``
+input bounded the same way, and case analysis on ``scan_en`` in each sign-off
+mode. There is no multicycle path.
+
+The block is one flat level, so timing across a hierarchy does not arise and
+no flat timing run of several levels is needed.
+
+Clock gating
+------------
+
+Gating has two levels. Each unit has a unit gate, opened by a register of its
+own: the tiles open from registered pipeline occupancy, so a tile is clocked
+only for the six edges after one of its lanes is granted, and the other units
+from their phase flags. Below the unit gates, fine gates clock each register
+group only when it loads (grant, valid, write). The port registers of one
+interface sit behind gates of the same cell at the same depth, and a gate
+that must stay open takes the inverted scan enable, because the timer passes
+no clock through a gate whose enable is tied high. Every gate is an ASAP7 ICG
+cell behind ``fm_clock_gate``, with ``scan_en`` on its test enable.
+
+Test
+----
+
+Flops are synthesized as DFFHQN and swapped for SDFH after the floorplan.
+Sixteen chains are stitched by location after global placement: chains 0 to
+14 on ``clk`` and chain 15 on ``hclk``, none ending on a synchronizer's first
+stage. SDFH has only an inverted output, so the data inverts at every stage.
+In shift mode both clocks run at 10 ns with ``scan_en`` at 1.
+
+Size
+----
+
+The first synthesis at eight lanes gave 33,351 cells (11,186 flops, 153 clock
+gates, no SLVT), and placement with its buffers and repair 37,221. The count
+is below the estimate of 48,000 even at the largest lane count that the plan
+allows, so ``LANES`` stays at 8. There are about 1,900 more flops than the
+9,300 of the estimate, mostly the candidate pool and keypoint queue of the
+gather.
+
+Power
+-----
+
+Power is standard-cell power at TT from three windows of the testbench's
+workload run: the match phase of the sustained batch (full load), 2,000 cycles
+with the clocks running and no traffic (idle), and the match phase of a batch
+with one keypoint every 16 cycles (quarter load). Idle must stay at or below
+15% and quarter load at or below 40% of full load. The power that the match
+phase spends whatever the keypoint rate (clock tree below the unit gates,
+fine-gate clock pins, registers without a fine enable) is budgeted at 0.4 mW,
+since quarter load is about idle + M + (full - idle - M) / 4. SRAM power is
+left out of the ratios.
