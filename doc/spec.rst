@@ -204,9 +204,13 @@ Clock gating
 ------------
 
 Gating has two levels. Each unit has a unit gate, opened by a register of its
-own: the tiles open from registered pipeline occupancy, so a tile is clocked
-only for the six edges after one of its lanes is granted, and the other units
-from their phase flags. Below the unit gates, fine gates clock each register
+own. The tiles, the gather's pool and queue, the reduction and the
+scoreboard's update pipeline open from registered occupancy, so a tile is
+clocked only for the six edges after one of its lanes is granted and the
+spine units only while a keypoint or an update is in flight. The keypoint
+port, the first scoreboard stage and the first end-marker stage stay on a
+phase gate, because a beat or an update arrives without a cycle of warning.
+The binner and the drain open from their phase flags. Below the unit gates, fine gates clock each register
 group only when it loads (grant, valid, write). The port registers of one
 interface sit behind gates of the same cell at the same depth, and a gate
 that must stay open takes the inverted scan enable, because the timer passes

@@ -32,28 +32,27 @@ module fm_gather #(
   localparam int SLOTS = 4;
   localparam int POOL  = 32;
 
-  // UNIT CLOCK
-  // The enable resets high so that reset reaches the gated flops. It also
-  // opens for the edge after batch_start, which clears the batch state.
-  logic unit_enable;
+  // MATCH CLOCK
+  // The keypoint port and its slots take every edge of the match phase, and
+  // the edge after batch_start, which clears the batch state. The enable
+  // resets high so that reset reaches the gated flops.
+  logic match_enable;
+  logic match_clk;
   logic batch_clear;
-  logic unit_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unit_enable <= 1'b1;
-      batch_clear <= 1'b0;
+      match_enable <= 1'b1;
     end else begin
-      unit_enable <= match_active || batch_start;
-      batch_clear <= batch_start;
+      match_enable <= match_active || batch_start;
     end
   end
 
-  fm_clock_gate u_unit_gate (
+  fm_clock_gate u_match_gate (
     .clk       (clk),
-    .enable    (unit_enable),
+    .enable    (match_enable),
     .scan_en   (scan_en),
-    .gated_clk (unit_clk)
+    .gated_clk (match_clk)
   );
 
   // PORT CLOCK
@@ -64,7 +63,7 @@ module fm_gather #(
   logic port_clk;
 
   fm_clock_gate u_port_gate (
-    .clk       (unit_clk),
+    .clk       (match_clk),
     .enable    (!scan_en),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
@@ -115,7 +114,7 @@ module fm_gather #(
     assign kp_write[q] = accept && kp_tail[1:0] == 2'(q);
 
     fm_clock_gate u_slot_gate (
-      .clk       (unit_clk),
+      .clk       (match_clk),
       .enable    (kp_write[q]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
@@ -135,6 +134,33 @@ module fm_gather #(
       kp_tail <= kp_tail + 3'd1;
     end
   end
+
+  // UNIT CLOCK
+  // Open from the edge after an acceptance until the edge after the last
+  // queued keypoint ends, and for the batch clear. The enable resets high so
+  // that reset reaches the gated flops.
+  logic unit_enable;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_enable <= 1'b1;
+    end else begin
+      unit_enable <= batch_start || accept || kp_head != kp_tail;
+    end
+  end
+
+  // The queue is empty when the match phase ends, so outside the phase the
+  // gate is open only in the cycle after batch_start and in the cycle after
+  // reset, where the clear changes nothing.
+  assign batch_clear = unit_enable && !match_active;
+
+  fm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
   // CELL BLOCK
   logic [9:0]   seq_beat;   // cell, hx and hy of the keypoint being read
@@ -473,7 +499,9 @@ module fm_gather #(
   // LATENCY AND ORDER CHECKS
   // A keypoint is late once one of its reads waits for room, one of its
   // entries misses a grant, or its words are all pooled while an older
-  // keypoint is still served. Every other keypoint must end at A+8.
+  // keypoint is still served. Every other keypoint must end at A+8. The
+  // checks run on the port clock, since ages count from the acceptance edge,
+  // where the unit clock may still be stopped.
   logic [3:0]       check_age   [SLOTS];
   logic [8:0]       check_index [SLOTS];
   logic [SLOTS-1:0] check_late;
@@ -499,7 +527,7 @@ module fm_gather #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge port_clk) begin
     for (int q = 0; q < SLOTS; q++) begin
       if (!rst_n) begin
         check_age[q] <= 4'd15;
@@ -518,7 +546,7 @@ module fm_gather #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst_n && !batch_clear) begin
       assert (!(end_now && check_age[kp_head[1:0]] < 4'd7))
         else $error("gather: keypoint %0d ended before A+8", check_index[kp_head[1:0]]);

@@ -23,53 +23,80 @@ module fm_reduce #(
 
   localparam int END_DELAY = 6;   // grant edge to merged result
 
-  // UNIT CLOCK
-  // The enable resets to 1 so that the gated control flops see reset.
-  logic unit_enable;
-  logic unit_clk;
+  // MATCH CLOCK
+  // The first stage of the end markers and of the tile merge takes every
+  // edge of the match phase, since neither input gives a cycle of warning.
+  logic match_clk;
 
-  always_ff @(posedge clk) begin
+  fm_clock_gate u_match_gate (
+    .clk       (clk),
+    .enable    (match_active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (match_clk)
+  );
+
+  // UNIT CLOCK
+  // Open while an end marker or a tile result is in flight. The enable flop
+  // runs on the match clock, where it is left low once the phase ends.
+  logic                 unit_enable;
+  logic                 unit_clk;
+  logic                 end_first;
+  logic [END_DELAY-1:1] end_later;
+  logic [END_DELAY-1:0] end_line;
+
+  assign end_line = {end_later, end_first};
+
+  always_ff @(posedge match_clk) begin
     if (!rst_n) begin
-      unit_enable <= 1'b1;
+      unit_enable <= 1'b0;
     end else begin
-      unit_enable <= match_active;
+      unit_enable <= issue_end || (|end_line) || (|tile_best_valid);
     end
   end
 
   fm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (unit_enable),
+    .enable    (unit_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (unit_clk)
   );
 
   // END MARKER DELAY
-  logic [END_DELAY-1:0] end_line;
+  always_ff @(posedge match_clk) begin
+    if (!rst_n) begin
+      end_first <= 1'b0;
+    end else begin
+      end_first <= issue_end;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      end_line <= '0;
+      end_later <= '0;
     end else begin
-      end_line <= {end_line[END_DELAY-2:0], issue_end};
+      end_later <= end_line[END_DELAY-2:0];
     end
   end
 
   for (genvar k = 0; k < END_DELAY; k++) begin : g_end
     logic       kp_load;
     logic [8:0] kp_before;
+    logic       stage_clk;
     logic       kp_clk;
     logic [8:0] kp;
 
     if (k == 0) begin : g_first
       assign kp_load   = issue_end;
       assign kp_before = issue_kp;
+      assign stage_clk = match_clk;
     end else begin : g_next
       assign kp_load   = end_line[k-1];
       assign kp_before = g_end[k-1].kp;
+      assign stage_clk = unit_clk;
     end
 
     fm_clock_gate u_kp_gate (
-      .clk       (unit_clk),
+      .clk       (stage_clk),
       .enable    (kp_load),
       .scan_en   (scan_en),
       .gated_clk (kp_clk)
@@ -156,7 +183,7 @@ module fm_reduce #(
   logic [8:0] merged_second;
   logic       merged_clk;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge match_clk) begin
     if (!rst_n) begin
       merged_valid <= 1'b0;
     end else begin
@@ -165,7 +192,7 @@ module fm_reduce #(
   end
 
   fm_clock_gate u_merged_gate (
-    .clk       (unit_clk),
+    .clk       (match_clk),
     .enable    (|tile_best_valid),
     .scan_en   (scan_en),
     .gated_clk (merged_clk)

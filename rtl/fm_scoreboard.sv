@@ -19,20 +19,67 @@ module fm_scoreboard (
   output logic [9:0]  match_count
 );
 
+  // PHASE CLOCK
+  // The update stage and the phase copy take every edge of the match and
+  // drain phases, since an update arrives without a cycle of warning. The
+  // enable resets high so that reset reaches the gated flops.
+  logic phase_on;
+  logic phase_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_on <= 1'b1;
+    end else begin
+      phase_on <= match_active || drain_active;
+    end
+  end
+
+  fm_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (phase_on),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  // UPDATE STAGE VALIDS
+  // drain_phase is a local copy of drain_active, an edge late, so that the
+  // far phase flag does not drive the valid bit lookup.
+  logic drain_phase;
+  logic offer;
+  logic fetch_valid;
+  logic fetch_pass;
+
+  assign offer = upd_valid && upd_pass;
+
+  always_ff @(posedge phase_clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_pass <= 1'b0;
+      drain_phase <= 1'b0;
+    end else begin
+      fetch_valid <= upd_valid;
+      fetch_pass <= offer;
+      drain_phase <= drain_active;
+    end
+  end
+
   // UNIT GATE
-  // The gate opens for the cycle after batch_start to apply the clear, and
-  // from the first reset edge on, so that every gated register sees the reset.
+  // Open while an update is in flight and through the drain phase, and for
+  // the cycle after batch_start to apply the clear. The enable resets high
+  // so that every gated register sees the reset.
   logic unit_on;
-  logic clear;
   logic unit_clk;
+  logic clear;
+  logic compare_valid;
+  logic compare_pass;
+
+  assign update_busy = upd_valid || fetch_valid || compare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_on <= 1'b1;
-      clear <= 1'b0;
     end else begin
-      unit_on <= batch_start || match_active || drain_active;
-      clear <= batch_start;
+      unit_on <= batch_start || drain_active || update_busy;
     end
   end
 
@@ -43,35 +90,20 @@ module fm_scoreboard (
     .gated_clk (unit_clk)
   );
 
-  // STAGE VALIDS
-  // drain_phase is a local copy of drain_active, an edge late, so that the
-  // far phase flag does not drive the valid bit lookup.
-  logic drain_phase;
-  logic offer;
-  logic fetch_valid;
-  logic fetch_pass;
-  logic compare_valid;
-  logic compare_pass;
+  // Outside the match and drain phases the unit clock runs only for the
+  // edge after batch_start, so clear can stay high there.
+  assign clear = !phase_on;
 
-  assign offer = upd_valid && upd_pass;
-
+  // COMPARE STAGE VALIDS
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fetch_pass <= 1'b0;
       compare_valid <= 1'b0;
       compare_pass <= 1'b0;
-      drain_phase <= 1'b0;
     end else begin
-      fetch_valid <= upd_valid;
-      fetch_pass <= offer;
       compare_valid <= fetch_valid;
       compare_pass <= fetch_pass;
-      drain_phase <= drain_active;
     end
   end
-
-  assign update_busy = upd_valid || fetch_valid || compare_valid;
 
   // FETCH STAGE
   logic       fetch_clk;
@@ -80,7 +112,7 @@ module fm_scoreboard (
   logic [8:0] fetch_kp;
 
   fm_clock_gate u_fetch_gate (
-    .clk       (unit_clk),
+    .clk       (phase_clk),
     .enable    (offer),
     .scan_en   (scan_en),
     .gated_clk (fetch_clk)

@@ -19,16 +19,28 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 
 # DESIGN
+# POWER_NETLIST names a netlist to price in place of the stage's database,
+# with the project's constraints and no wires, and POWER_STAGE then only
+# labels the report.
 set stage $::env(POWER_STAGE)
-read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(RESULTS_DIR)/$stage.sdc
+set netlist [expr {[info exists ::env(POWER_NETLIST)] ? $::env(POWER_NETLIST) : ""}]
+if {$netlist ne ""} {
+  source [file join [file dirname [info script]] read_design.tcl]
+  read_design $netlist
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_sdc $::env(RESULTS_DIR)/$stage.sdc
+}
 set_case_analysis 0 [get_ports scan_en]
 set_cmd_units -time ns -capacitance fF
 
 # PARASITICS
 source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/$stage.spef
-if {[file exists $spef]} {
+if {$netlist ne ""} {
+  set parasitics "none"
+} elseif {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted"
 } else {
