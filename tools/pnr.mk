@@ -24,6 +24,13 @@ endef
 # DEF beside each saved database, since sign-off and the picture read DEF.
 write_def = $(call flow_script,write_def.tcl,ODB_FILE=$(FLOW_ABS)/$(1).odb DEF_FILE=$(FLOW_ABS)/$(1).def,$(1)_def)
 
+# From the clock tree on, each stage's stamp holds the sum of its own part of
+# flow/config.mk and of this file, from its heading to the next stage's, so
+# that a change reruns only that stage and those after it. The floorplan
+# stamp holds what comes before the clock tree.
+stage_part = sed -s -n '/^\# $(1)$$/,/^\# $(2)$$/p' flow/config.mk tools/pnr.mk | sha256sum
+early_part = sed -s '/^\# CLOCK TREE$$/,$$d' flow/config.mk tools/pnr.mk | sha256sum
+
 ifndef hash_stamp
 define hash_stamp
 	@mkdir -p $(@D)
@@ -32,7 +39,7 @@ define hash_stamp
 endef
 endif
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/egilsay_fm.sdc flow/config.mk tools/pnr.mk \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/egilsay_fm.sdc \
   $(addprefix flow/scripts/,macro_place.tcl pdn.tcl scan_swap.tcl set_rc.tcl write_def.tcl)
 GLOBAL_PLACE_INPUTS := $(FLOW_OUT)/floorplan.sha256 \
   $(addprefix flow/scripts/,scan_stitch.tcl scan_common.tcl pins.tcl)
@@ -47,7 +54,7 @@ FORCE:
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 
 $(FLOW_OUT)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
-	$(call hash_stamp,$(LAYPNR) --version; echo $(FLOW_HOME) $(FLOW_CORES),$(FLOORPLAN_INPUTS))
+	$(call hash_stamp,$(LAYPNR) --version; echo $(FLOW_HOME) $(FLOW_CORES); $(early_part),$(FLOORPLAN_INPUTS))
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.sha256
 	rm -f $(FLOW_OUT)/[123]_*
@@ -114,3 +121,130 @@ doc/layout.png: $(FLOW_OUT)/3_place.odb flow/scripts/save_image.tcl
 	  $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(abspath flow/scripts/save_image.tcl) \
 	  RUN_LOG_NAME_STEM=3_place_image > /dev/null || { tail -n 20 $(FLOW_OUT)/logs/3_place_image.log; exit 1; }
 	convert $(FLOW_OUT)/reports/3_place_large.png -resize 1400x -colors 32 $@
+
+# CLOCK TREE
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, so
+# the tree gets the skew target of flow/config.mk as its limit. CTS_ARGS
+# replaces the flow's own options, which are therefore repeated here.
+CTS_TOOL_ARGS := CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
+  -root_buf $$(CTS_ROOT_BUFFER) -max_skew $$(CLOCK_SKEW_TARGET)'
+
+# The platform's config.mk sets DONT_USE_CELLS after the design's, so the
+# lists of later stages reach the flow on the command line.
+TREE_DONT_USE  := DONT_USE_CELLS='$$(TREE_DONT_USE_CELLS)'
+ROUTE_DONT_USE := DONT_USE_CELLS='$$(ROUTE_DONT_USE_CELLS)'
+
+CTS_INPUTS := $(FLOW_OUT)/detail_place.sha256 \
+  $(addprefix flow/scripts/,clock_tree.tcl sram_clocks.tcl post_cts.tcl)
+
+.PHONY: cts global-route route final cts-reports global-route-reports final-reports
+
+cts: $(FLOW_OUT)/4_cts.odb
+
+$(FLOW_OUT)/cts.sha256: FORCE | $(FLOW_OUT)/3_place.odb
+	$(call hash_stamp,echo $(CTS_TOOL_ARGS); $(call stage_part,CLOCK TREE,GLOBAL ROUTE),$(CTS_INPUTS))
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.sha256
+	rm -f $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/final.*
+	$(ORFS) $(CTS_TOOL_ARGS) $(TREE_DONT_USE) do-4_1_cts do-4_cts
+	$(call write_def,4_cts)
+	$(call design_checks,4_cts)
+	$(call stage_reports,4_cts,placement)
+
+# Hold repair pads paths with HB delay cells from the clock tree on, which
+# the floorplan check's chain trace does not pass. Later stages therefore get
+# the design checks alone.
+define design_checks
+	$(call flow_script,check_design.tcl,CHECK_STAGE=$(1) CHECK_LEGAL=1 \
+	  REPORT_FILE=$(FLOW_ABS)/reports/$(1)_design_checks.txt,$(1)_check_design)
+	@cat $(FLOW_OUT)/reports/$(1)_design_checks.txt
+endef
+
+# Timing at both corners and the clock figures of a saved stage. Both
+# reports are shown, and the clock report fails on an unclocked register
+# or SRAM pin.
+define stage_reports
+	$(call flow_script,report_stage.tcl,CHECK_STAGE=$(1) PARASITICS=$(2) \
+	  REPORT_FILE=$(FLOW_ABS)/reports/$(1)_timing.txt,$(1)_timing)
+	@sed -n '1,/^cells/p' $(FLOW_OUT)/reports/$(1)_timing.txt
+	$(call flow_script,report_clocks.tcl,CHECK_STAGE=$(1) PARASITICS=$(2) \
+	  REPORT_FILE=$(FLOW_ABS)/reports/$(1)_clocks.txt,$(1)_clocks)
+	@cat $(FLOW_OUT)/reports/$(1)_clocks.txt
+endef
+
+cts-reports: | $(FLOW_OUT)/4_cts.odb
+	$(call stage_reports,4_cts,placement)
+
+# GLOBAL ROUTE
+# laypnr keeps a route whose edges exceed the adjusted capacity while real
+# tracks are free, and says so only in GRT-9010. The stage fails on any
+# overflow in the first route's congestion report or in the congestion report
+# of the last incremental route, which the routing hook writes and laypnr
+# leaves out where there is none.
+GLOBAL_ROUTE_INPUTS := $(FLOW_OUT)/cts.sha256 \
+  $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl sram_clocks.tcl)
+
+global-route: $(FLOW_OUT)/5_1_grt.odb
+
+$(FLOW_OUT)/global_route.sha256: FORCE | $(FLOW_OUT)/4_cts.odb
+	$(call hash_stamp,$(call stage_part,GLOBAL ROUTE,DETAILED ROUTE),$(GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.sha256
+	rm -f $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/final.* $(FLOW_OUT)/route.guide $(FLOW_OUT)/reports/congestion*
+	$(ORFS) $(ROUTE_DONT_USE) do-5_1_grt
+	$(call write_def,5_1_grt)
+	@grep -h -A12 'Final congestion report' $(FLOW_OUT)/logs/5_1_grt.log | tail -n 13
+	@awk '/Final congestion report/ { report = 1 } report && /^Total/ { overflow = $$NF; report = 0 } \
+	  END { printf "global route overflow: %d edges\n", overflow; exit overflow > 0 }' $(FLOW_OUT)/logs/5_1_grt.log
+	@cat $(FLOW_OUT)/reports/congestion_final.rpt 2> /dev/null | awk '/violation type/ { edges++ } \
+	  END { printf "after repair: %d edges over capacity\n", edges; exit edges > 0 }'
+	$(call stage_reports,5_1_grt,global_routing)
+
+global-route-reports: | $(FLOW_OUT)/5_1_grt.odb
+	$(call stage_reports,5_1_grt,global_routing)
+
+# DETAILED ROUTE
+# Detailed routing and fillers. The route fails the make on any violation
+# that the router leaves on a net. Those between two macros are counted
+# apart, since routing cannot mend them. The platform appends its decap cells
+# to any list of fillers, so the project's list goes on the command line.
+ROUTE_FILLERS := FILL_CELLS='$$(ROUTE_FILL_CELLS)'
+
+DETAIL_ROUTE_INPUTS := $(FLOW_OUT)/global_route.sha256 flow/scripts/pre_detail_route.tcl
+
+route: $(FLOW_OUT)/5_route.odb
+
+$(FLOW_OUT)/detail_route.sha256: FORCE | $(FLOW_OUT)/5_1_grt.odb
+	$(call hash_stamp,$(call stage_part,DETAILED ROUTE,FINAL),$(DETAIL_ROUTE_INPUTS))
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/detail_route.sha256
+	rm -f $(FLOW_OUT)/5_2_* $(FLOW_OUT)/5_3_* $(FLOW_OUT)/5_route.* $(FLOW_OUT)/6_* $(FLOW_OUT)/final.*
+	$(ORFS) $(ROUTE_DONT_USE) $(ROUTE_FILLERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+	@awk '/srcs:/ { if (/net:/) routed++; else fixed++ } \
+	  END { printf "router violations: %d on nets, %d between macros\n", routed, fixed; exit routed > 0 }' \
+	  $(FLOW_OUT)/reports/5_route_drc.rpt
+	$(call design_checks,5_route)
+
+# FINAL
+# Extraction, the final netlist and GDS. Sign-off reads final.def and
+# final.gds, copies of the flow's 6_final files.
+FINAL_INPUTS := $(FLOW_OUT)/detail_route.sha256
+
+final: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/final.sha256: FORCE | $(FLOW_OUT)/5_route.odb
+	$(call hash_stamp,$(call stage_part,FINAL,),$(FINAL_INPUTS))
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.sha256
+	rm -f $(FLOW_OUT)/6_* $(FLOW_OUT)/final.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	cp $(FLOW_OUT)/6_final.def $(FLOW_OUT)/final.def
+	cp $(FLOW_OUT)/6_final.v $(FLOW_OUT)/final.v
+	$(call design_checks,6_final)
+	$(call stage_reports,6_final,$(FLOW_ABS)/6_final.spef)
+	cp $(FLOW_OUT)/6_final.gds $@
+
+final-reports: | $(FLOW_OUT)/final.gds
+	$(call stage_reports,6_final,$(FLOW_ABS)/6_final.spef)
