@@ -33,3 +33,51 @@ records beside this table give the paths, the diagnosis and the fix.
      - not run
      - not run
      - 6,925
+   * - ``03_tree_lvt``
+     - clock tree, stopped in the SRAM hook
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not measured
+   * - ``04_tree_hold``
+     - clock tree, stopped in the design check
+     - +7.8 (``scan_en`` free)
+     - 0
+     - -9.9
+     - not run
+     - not run
+     - not measured
+   * - ``05_tree_drift``
+     - clock tree
+     - +17.0
+     - 0
+     - +2.5
+     - not run
+     - not run
+     - 7,379
+   * - ``06_global_route``
+     - global route, with overflow
+     - +33.4
+     - 0
+     - +5.5
+     - 30 edges
+     - not run
+     - 7,550
+   * - ``07_route``
+     - detailed route, stopped in its check
+     - +28.5 (global route)
+     - 0
+     - +4.2
+     - 0
+     - 398
+     - 7,504
+   * - ``08_final``
+     - final stage and sign-off's slack, electrical and clocks groups
+     - +57.9 (sign-off +60.7)
+     - 0
+     - +2.5 (sign-off +2.0)
+     - 0
+     - 12, all between macros
+     - 7,504
