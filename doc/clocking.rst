@@ -228,3 +228,58 @@ cells are delay cells that hold repair added. The next run
 through a lane's second popcount stage into ``result_dist`` (+58.2) and
 from ``mr_ready`` into the drain's queue count (+60.9). The worst hold paths
 are scan inputs of the keypoint slots (+4.7).
+
+Sign-off
+--------
+
+Sign-off's slack, electrical and clocks groups pass on ``final.def``. They
+extract the layout afresh and time each corner on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - flow
+     - limit
+   * - setup slack, functional mode, SS
+     - +60.7
+     - +51.1
+     - 0
+   * - hold slack, FF
+     - +3.1
+     - +4.1
+     - 0
+   * - output setup at SS, output hold at FF
+     - +237, +47
+     -
+     - 0
+   * - mean register arrival of ``clk`` at SS, TT, FF
+     - 331, 264, 228
+     - 328, -, 224
+     -
+   * - port registers from the mean, ``clk``, SS
+     - 14.3
+     - 13.1
+     - 44.4 (5% of the period)
+   * - clock pin slew at TT
+     - 30.1
+     -
+     - 60
+   * - worst data slew, load
+     - 229 ps, 12.3 fF
+     -
+     - 320 ps, 23.0 fF
+
+Both setup figures name the same path. The worst hold path at FF is the
+scan input of ``u_gather.g_slot[0].beat[194]`` from ``scan_in[0]``.
+
+Open items
+----------
+
+- The twelve macro spacing violations, for the floorplan.
+- The floorplan check's chain trace does not pass HB cells, so the scan
+  chains are traced on the placed design only.
+- The IR drop that the flow's final report estimates has not been judged
+  against sign-off's 3% at the typical corner.
+- DRC, LVS and the rest of sign-off have not been run on this layout.

@@ -81,3 +81,11 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0
      - 12, all between macros
      - 7,504
+   * - ``09_committed_rtl``
+     - final stage and sign-off's slack, electrical and clocks groups
+     - +51.1 (sign-off +60.7)
+     - 0
+     - +4.1 (sign-off +3.1)
+     - 0
+     - 12, all between macros
+     - 7,504
