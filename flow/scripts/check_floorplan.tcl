@@ -245,7 +245,7 @@ proc next_scan_input {net {parity 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $inst $parity]
-    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master kind]} {
+    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master kind]} {
       set out [[$inst getFirstOutput] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[next_scan_input $out [expr {$kind eq "INV" ? !$parity : $parity}]]
@@ -263,7 +263,7 @@ proc reaches_port {net port {parity 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName] kind]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] kind]} {
       set out [[$inst getFirstOutput] getNet]
       if {$out ne "NULL" && [reaches_port $out $port [expr {$kind eq "INV" ? !$parity : $parity}]]} {
         return 1

@@ -21,6 +21,10 @@ set channel_width 20.0
 set x_step 0.432
 set y_step 2.16
 
+# Macros that stand back to back either abut or keep this much apart, since
+# a gap under the metal spacing (0.024 um on M1 to M4) cannot be routed clean.
+set back_to_back_gap 0.05
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
@@ -77,7 +81,7 @@ set row_y [snap_near [expr {($core_ly + $core_uy - $bank_height) / 2}] $y_step]
 # TILES 0 AND 1
 set x [expr {$core_lx + $west_width}]
 foreach tile {0 1} {
-  set west_bank [snap_up $x $x_step]
+  set west_bank [snap_up [expr {$x + ($tile > 0 ? $back_to_back_gap : 0)}] $x_step]
   set east_bank [snap_up [expr {$west_bank + $bank_width + $channel_width}] $x_step]
   put_macro [dict get $banks [expr {2 * $tile}]] $west_bank $row_y MY
   put_macro [dict get $banks [expr {2 * $tile + 1}]] $east_bank $row_y R0
@@ -88,7 +92,7 @@ set spine_lx $x
 # TILES 2 AND 3
 set x $core_ux
 foreach tile {3 2} {
-  set east_bank [snap_down [expr {$x - $bank_width}] $x_step]
+  set east_bank [snap_down [expr {$x - ($tile < 3 ? $back_to_back_gap : 0) - $bank_width}] $x_step]
   set west_bank [snap_down [expr {$east_bank - $channel_width - $bank_width}] $x_step]
   put_macro [dict get $banks [expr {2 * $tile}]] $west_bank $row_y MY
   put_macro [dict get $banks [expr {2 * $tile + 1}]] $east_bank $row_y R0
@@ -105,11 +109,11 @@ if {$spine_width < 60} {
 set cell_store [lindex $cell_store 0]
 lassign [macro_size $cell_store] store_width store_height
 set store_y [snap_near [expr {($core_ly + $core_uy - $store_height) / 2}] $y_step]
-put_macro $cell_store [snap_up $spine_lx $x_step] $store_y MY
+put_macro $cell_store [snap_up [expr {$spine_lx + $back_to_back_gap}] $x_step] $store_y MY
 
 set scoreboard [lindex $scoreboard 0]
 lassign [macro_size $scoreboard] score_width score_height
-set score_x [snap_down [expr {$spine_ux - $score_width}] $x_step]
+set score_x [snap_down [expr {$spine_ux - $back_to_back_gap - $score_width}] $x_step]
 set score_y [snap_near [expr {($core_ly + $core_uy - $score_height) / 2}] $y_step]
 put_macro $scoreboard $score_x $score_y R0
 
