@@ -180,7 +180,9 @@ cts-reports: | $(FLOW_OUT)/4_cts.odb
 # tracks are free, and says so only in GRT-9010. The stage fails on any
 # overflow in the first route's congestion report or in the congestion report
 # of the last incremental route, which the routing hook writes and laypnr
-# leaves out where there is none.
+# leaves out where there is none. An edge over the capacity that the routing
+# hook reserves, with tracks still free (GRT-9010), is reported and passes,
+# since the detailed router has the tracks and its own check then decides.
 GLOBAL_ROUTE_INPUTS := $(FLOW_OUT)/cts.sha256 \
   $(addprefix flow/scripts/,pre_global_route.tcl post_global_route.tcl sram_clocks.tcl)
 
@@ -196,8 +198,10 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.sha256
 	@grep -h -A12 'Final congestion report' $(FLOW_OUT)/logs/5_1_grt.log | tail -n 13
 	@awk '/Final congestion report/ { report = 1 } report && /^Total/ { overflow = $$NF; report = 0 } \
 	  END { printf "global route overflow: %d edges\n", overflow; exit overflow > 0 }' $(FLOW_OUT)/logs/5_1_grt.log
-	@cat $(FLOW_OUT)/reports/congestion_final.rpt 2> /dev/null | awk '/violation type/ { edges++ } \
-	  END { printf "after repair: %d edges over capacity\n", edges; exit edges > 0 }'
+	@edges=$$(cat $(FLOW_OUT)/reports/congestion_final.rpt 2> /dev/null | awk '/violation type/ { edges++ } END { print edges + 0 }'); \
+	  if [ $$edges -gt 0 ] && ! grep 'GRT-9010' $(FLOW_OUT)/logs/5_1_grt.log | tail -n 1 | grep -q 'all have free tracks'; then \
+	    echo "after repair: $$edges edges over capacity"; exit 1; fi; \
+	  echo "after repair: $$edges edges over the reserved capacity, none over the tracks"
 	$(call stage_reports,5_1_grt,global_routing)
 
 global-route-reports: | $(FLOW_OUT)/5_1_grt.odb
