@@ -13,63 +13,73 @@ of the simulator, synthesis and layout tools that the checks call are kept in
 ``tools/checks.mk``, ``tools/scan.mk`` and the scripts beside them, and the
 results go to ``build/checks/``.
 
-.. list-table:: Results on the placed design
+.. list-table:: Results on the routed design (run 10) and the placed one (run 02)
    :header-rows: 1
 
    * - target
      - figure
      - limit
-     - measured
-     - on
+     - routed
+     - placed
      - result
-   * - ``power-place``
+   * - ``power``
      - idle over full load
      - at most 15%
+     - 11.2%
      - 4.5%
-     - placed database
      - pass
    * -
      - quarter over full load
      - at most 40%
-     - 33.5%
-     - placed database
+     - 38.1%
+     - 33.6%
      - pass
    * -
      - constant match power
      - at most 0.4 mW
-     - 0.61 mW
-     - placed database
+     - 0.81 mW
+     - 0.63 mW
      - FAIL
    * - ``gating``
      - flops behind a clock gate
      - at least 90%
      - 99.4%
-     - placed database
+     - 99.4%
      - pass
    * - ``vt-share``
      - SLVT cells
      - at most 25%
-     - 5.6%
-     - placed database
+     - 9.9%
+     - 5.5%
      - pass
    * - ``utilization``
-     - standard cells, taps and macros over the core
+     - standard cells, taps and macros over the core, at the floorplan
      - 54%, within 1 point
-     - 54.1%
-     - floorplan
+     -
+     - 54.2%
      - pass
    * - ``reset-x``
-     - unknown control outputs after reset
+     - unknown control outputs after reset, RTL and synthesized netlist
      - none
+     -
      - none
-     - RTL and synthesized netlist
      - pass
    * - ``scan-shift``
      - chains that shift end to end
      - all 16
      - 16
-     - placed database
+     - 16
      - pass
+
+The routed power is full load 12.86 mW, idle 1.44 mW and quarter load
+4.90 mW of standard cells at TT, with the extracted parasitics of the final
+stage. The placed figures (9.07, 0.41 and 3.05 mW) had no clock tree. Of the
+idle power, 1.23 mW is in the buffers that the layout added, almost all of it
+the clock tree above the unit gates, which runs in every cycle. The constant
+match power misses its budget mainly through the clock tree below the unit
+gates and the gather; the two ratios that the specification sets are met.
+The SRAMs add 34.6 to 34.9 mW in every window by their typical-only views,
+an estimate that the ratios leave out.
 
 Power windows
 -------------
@@ -84,7 +94,7 @@ and end as ``FIGURE`` lines:
 - quarter: the match phase of a batch with one keypoint every 16 cycles
 
 ``make power-place`` measures them on the placed database, and
-``make power POWER_STAGE=6_final`` will do the same on the routed one. The
+``make power POWER_STAGE=6_final`` does the same on the routed one. The
 steps are:
 
 - The netlist is written from the stage's database, without taps and

@@ -89,3 +89,11 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0
      - 12, all between macros
      - 7,504
+   * - ``10_final``
+     - final stage, then the whole sign-off
+     - +74.2
+     - 0
+     - +3.8
+     - 0 (one edge over the reserved capacity)
+     - 0
+     - 7,579
