@@ -248,3 +248,30 @@ phase spends whatever the keypoint rate (clock tree below the unit gates,
 fine-gate clock pins, registers without a fine enable) is budgeted at 0.4 mW,
 since quarter load is about idle + M + (full - idle - M) / 4. SRAM power is
 left out of the ratios.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands, after the whole sign-off run on the routed
+layout of run 10. The outline is fixed from the scan-mapped netlist at the
+starting utilization of 54% (cells, taps and macros over the core, 54.2% as
+measured at the floorplan), five times as long as it is tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 442.80
+     - 88.56
+     - 39,214.4
+   * - core
+     - 438.48
+     - 84.24
+     - 36,937.6
+
+Later functional changes are made as ECOs on the routed database, with the
+RTL change as a patch that the build applies to a copy.
