@@ -29,3 +29,14 @@ ci-signoff:
 ci-flow: build/flow/3_3_place_gp.v
 	$(MAKE) --no-print-directory eq EQ_NETLIST=build/flow/3_3_place_gp.v EQ_NAME=place_gp
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_place_gp.def --out build/signoff/early
+
+# SIGN-OFF
+# The whole sign-off of the routed layout, then the project's own checks on
+# the same database. Run it from a clean checkout to rebuild every stage.
+.PHONY: signoff
+signoff: build/flow/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory power POWER_STAGE=6_final
+	$(MAKE) --no-print-directory gating vt-share CHECK_DESIGN=build/flow/6_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory utilization reset-x

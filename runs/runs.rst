@@ -97,3 +97,11 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0 (one edge over the reserved capacity)
      - 0
      - 7,579
+   * - ``11_signoff``
+     - whole sign-off on run 10, SIGNOFF PASS at the second run
+     - +68.3 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,581
