@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the flow runs through
