@@ -13,17 +13,19 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the flow runs through
 # global placement with its checks; equivalence is proved on the placed
 # netlist; the early sign-off judges constraints and taps on the placed DEF.
+# The patched design of release 1.1 gets its bench, coverage and mutants.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-flow
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow ci-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
@@ -34,7 +36,8 @@ ci-flow: build/flow/3_3_place_gp.v
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks on
-# the same database. Run it from a clean checkout to rebuild every stage.
+# the same database, for release 1.0 and then for the change of release 1.1.
+# Run it from a clean checkout to rebuild every stage.
 .PHONY: signoff
 signoff: build/flow/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
@@ -42,3 +45,38 @@ signoff: build/flow/final.gds
 	$(MAKE) --no-print-directory gating vt-share CHECK_DESIGN=build/flow/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory utilization reset-x buffers
+	$(MAKE) --no-print-directory eco-signoff
+
+# TIMING RECORDS
+# The worst paths of a sign-off run, and the slack at the block's boundary
+# apart from the internal paths, on the hand-off views. Name another run or
+# hand-off folder to read release 1.1 (build/eco/signoff/egilsay_fm-eco and
+# build/eco/handoff).
+RECORD_OUT    := build/records
+SIGNOFF_RUN   ?= build/signoff/egilsay_fm
+BOUNDARY_VIEWS ?= $(HANDOFF_OUT)
+
+.PHONY: release-paths boundary-slack
+
+release-paths:
+	@mkdir -p $(RECORD_OUT)
+	python3 scripts/release_paths.py $(SIGNOFF_RUN) -o $(RECORD_OUT)/$(notdir $(SIGNOFF_RUN))_paths.rst
+
+boundary-slack:
+	@mkdir -p $(RECORD_OUT)
+	python3 scripts/boundary_slack.py $(BOUNDARY_VIEWS) egilsay_fm --libraries $(BOUNDARY_VIEWS)/work \
+	  --work $(RECORD_OUT)/boundary_$(notdir $(BOUNDARY_VIEWS)) -o $(RECORD_OUT)/boundary_$(subst /,_,$(BOUNDARY_VIEWS)).rst
+
+# The worst setup path at SS into named pins (by default the ratio test's
+# register), on the hand-off netlist and SDC with the sign-off's extraction.
+PATH_PINS ?= u_reduce.upd_pass$$_DFF_P_/D
+
+.PHONY: path-slack
+
+path-slack:
+	@mkdir -p $(RECORD_OUT)
+	PATH_LIBRARIES=$(BOUNDARY_VIEWS)/work/libs_ss.txt PATH_NETLIST=$(BOUNDARY_VIEWS)/egilsay_fm.v \
+	  PATH_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef PATH_SDC=$(BOUNDARY_VIEWS)/egilsay_fm_ss.sdc PATH_PINS='$(PATH_PINS)' \
+	  sta -no_init -no_splash -exit flow/scripts/path_slack.tcl > $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt 2>&1; \
+	  status=$$?; grep -E '^PATH|path_slack FAIL' $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt; \
+	  grep -q '^PATH' $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt && [ $$status -eq 0 ]
