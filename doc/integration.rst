@@ -189,6 +189,76 @@ block's pin, as the models show.
      - 161
      - 152
 
+Slack at the boundary
+---------------------
+
+The block's worst hold path starts at a port, so the top should know the
+margin at the boundary apart from the one inside. At sign-off the worst hold
+at FF is +3.7 ps in release 1.0 and +2.5 ps in release 1.1, on ``hwrite``
+into ``u_host.u_slave.write``. The AHB inputs carry the least hold margin of
+the block. The five new write-data flops of 1.1 load the clock net of the AHB
+transfer gate, which delays the capture clock of that register by 1.2 ps.
+
+.. list-table:: Worst hold slack at FF at sign-off, ps
+   :header-rows: 1
+
+   * - paths
+     - 1.0 (run 15)
+     - 1.1 (run 16)
+   * - input to register
+     - +3.7
+     - +2.5
+   * - register to output
+     - +46.2
+     - +47.1
+   * - register to register
+     - +5.1
+     - +5.1
+
+The same split on the hand-off views (netlist, SPEF and the stand-alone SDC
+of each corner, in a plain timer session) comes from ``make boundary-slack``.
+It reads the input side about 3 ps more optimistic for hold than sign-off
+does, because the hand-off SDC counts the port budgets from the mean clock
+arrival, while sign-off counts them from the arrival at a reference register
+of each port group. The internal paths differ by the extraction alone (the
+layout tool's in the views, sign-off's own at sign-off). The top should
+therefore keep at least the sign-off figure as its hold margin at the AHB
+inputs.
+
+.. list-table:: Hand-off views of release 1.1, ``make boundary-slack BOUNDARY_VIEWS=build/eco/handoff``, ps
+   :header-rows: 1
+
+   * - paths
+     - hold SS
+     - hold TT
+     - hold FF
+     - setup SS
+   * - input to register
+     - +26.4
+     - +14.8
+     - +6.2
+     - +105.6
+   * - register to output
+     - +92.1
+     - +60.8
+     - +39.8
+     - +142.5
+   * - register to register
+     - +15.3
+     - +10.4
+     - +4.6
+     - +66.2
+   * - register to SRAM
+     - +76.9
+     - +46.1
+     - +29.1
+     - +154.9
+   * - SRAM to register
+     - +87.7
+     - +107.4
+     - +116.1
+     - +618.6
+
 Constraints
 -----------
 

@@ -139,3 +139,13 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280
+   * - ``16_eco``
+     - release 1.1: the distance limit as an ECO on run 15's database,
+       whole sign-off of the change with ``--record``, own checks and
+       hand-off
+     - +77.9 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,304

@@ -19,3 +19,24 @@ egilsay_fm,setup_slack_ns,0.080245
 egilsay_fm,synth_cells,33466
 egilsay_fm,timed_endpoints,49685
 egilsay_fm,wire_length_um,526472
+egilsay_fm-eco,bench_batch_cycles,3427
+egilsay_fm-eco,bench_full_end_ns,2828.72
+egilsay_fm-eco,bench_full_start_ns,977.688
+egilsay_fm-eco,bench_idle_end_ns,4996.78
+egilsay_fm-eco,bench_idle_start_ns,3220.78
+egilsay_fm-eco,bench_maxdist_limited_keypoints,236
+egilsay_fm-eco,bench_quarter_end_ns,7710.95
+egilsay_fm-eco,bench_quarter_start_ns,5906.09
+egilsay_fm-eco,cell_area_um2,7303.6
+egilsay_fm-eco,core_area_um2,36937.6
+egilsay_fm-eco,die_area_um2,39214.4
+egilsay_fm-eco,excepted_endpoints,204
+egilsay_fm-eco,exceptions,8
+egilsay_fm-eco,hold_slack_ns,0.002491
+egilsay_fm-eco,max_delays_ns,10.8889
+egilsay_fm-eco,period_ns,0.888889
+egilsay_fm-eco,power_mw,75.6705
+egilsay_fm-eco,setup_slack_ns,0.077898
+egilsay_fm-eco,synth_cells,33051
+egilsay_fm-eco,timed_endpoints,49799
+egilsay_fm-eco,wire_length_um,533837
