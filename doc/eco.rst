@@ -56,7 +56,7 @@ cuts out the fan-in cones of the new state elements and of the released
 registers listed in ``eco/registers.txt``. A cone stops at registers, ports
 and SRAM outputs, and at any net that feeds the D pin of an unchanged
 register, since that net carries the same function in the layout. This keeps
-the tile merge out of the cone of ``upd_pass``: the accumulator inputs
+the accumulator merge out of the cone of ``upd_pass``, since the inputs of
 ``acc_dist`` and ``acc_second`` carry the best and second distances. A
 register that reads a new element and is not listed stops the script.
 
