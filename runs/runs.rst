@@ -149,3 +149,12 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,304
+   * - ``17_release_1_1``
+     - release 1.1 from a clean checkout: 1.0 rebuilt and signed off, the
+       change rebuilt and signed off, own checks and hand-off of both
+     - +80.2 and +77.9 (sign-off)
+     - 0
+     - +3.7 and +2.5 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280 and 7,304
