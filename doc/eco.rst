@@ -146,7 +146,10 @@ Results
 -------
 
 From run ``16_eco`` (``runs/16_eco.rst``), the sign-off of the change with
-``--record``, against release 1.0 (run ``15_release``):
+``--record``, against release 1.0 (run ``15_release``). The release run
+``17_release_1_1`` rebuilt both layouts byte for byte and matched both
+records.
+
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,13 @@ Liberty has the cell ``egilsay_fm`` with every port and with ``clk`` and
 ``hclk`` marked as clocks, the power report has a figure for every window,
 and each corner's SDC passes the timer check described below.
 
+Release 1.1, which adds the distance limit ``MAXDIST`` by an ECO on the
+routed layout of 1.0, has the same views, written and checked by
+``make eco-handoff`` into ``build/eco/handoff``. Its LEF equals that of 1.0,
+since outline, pins and blockages are kept, so the top's floorplan does not
+change. The figures of this note are those of 1.0 unless they name 1.1;
+where 1.1 differs, the ECO note gives both.
+
 Views
 -----
 
