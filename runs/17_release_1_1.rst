@@ -42,6 +42,14 @@ commits after cf4e63a change only records and documents.
    (1.1) handoff PASS: 11 views, 733 port bits
    LEF of 1.1 equals that of 1.0
 
+A further sign-off of the change with the release bars
+(``signoff run signoff/egilsay_fm_eco.toml --release``) on the same build
+also passed, in 30 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS egilsay_fm-eco: 30 passed; not applicable: lock, antenna, levels, faults
+
 The ratio-test path into ``upd_pass`` at SS, from ``make path-slack`` on the
 hand-off netlist and SDC with the sign-off's extraction, has +96.2 ps in 1.0
 (from ``u_reduce.merged_dist[3]``) and +77.9 ps in 1.1 (from
