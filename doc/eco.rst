@@ -60,7 +60,7 @@ the accumulator merge out of the cone of ``upd_pass``, since the inputs of
 ``acc_dist`` and ``acc_second`` carry the best and second distances. A
 register that reads a new element and is not listed stops the script.
 
-.. list-table:: Cones, from the patched synthesis (33,061 cells)
+.. list-table:: Cones, from the patched synthesis (33,051 standard cells)
    :header-rows: 1
 
    * - part
@@ -187,9 +187,9 @@ records.
    * - flops behind a clock gate
      - 99.4% (62 ungated)
      - 99.4% (62 ungated)
-   * - cells at synthesis, routed
-     - 33,476, 41,082
-     - 33,061, 41,273
+   * - standard cells at synthesis, routed
+     - 33,466, 41,082 (run 15)
+     - 33,051, 41,273 (run 17)
 
 Of the 346 added cells, 289 are the cone gates, 29 the state elements, five
 the input buffers and 23 come from repair. The router rerouted 756 nets: the

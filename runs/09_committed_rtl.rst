@@ -2,7 +2,8 @@
 ==============================
 
 The whole flow from synthesis to the GDS on the RTL of commit ``455ffa1``
-(netlist SHA-256 ``e5784178``, 33,476 cells, 11,186 flops, 156 clock gates),
+(netlist SHA-256 ``e5784178``, 33,476 cells with the ten macros, 33,466
+standard cells, 11,186 flops, 156 clock gates),
 then sign-off's slack, electrical and clocks groups. The netlist of runs 05
 to 08 came from RTL that was still being changed, and the two differ.
 
