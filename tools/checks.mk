@@ -69,8 +69,12 @@ gating:
 vt-share:
 	$(call check_script,check_vt.tcl,CHECK_DESIGN=$(abspath $(CHECK_DESIGN)) REPORT_FILE=$(CHECK_ABS)/vt_share.txt,vt_share,$(CHECK_OUT)/vt_share.txt)
 
+# UTILIZATION_TARGET=none reports the figure without a target, for a
+# netlist built into an outline that an earlier release fixed.
+UTILIZATION_TARGET ?= 0.54
+
 utilization:
-	$(call check_script,check_utilization.tcl,CHECK_DESIGN=$(abspath $(UTILIZATION_DESIGN)) \
+	$(call check_script,check_utilization.tcl,CHECK_DESIGN=$(abspath $(UTILIZATION_DESIGN)) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	  REPORT_FILE=$(CHECK_ABS)/utilization.txt,utilization,$(CHECK_OUT)/utilization.txt)
 
 # BUFFERS BY ORIGIN

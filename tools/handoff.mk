@@ -31,14 +31,17 @@ $(HANDOFF_OUT)/handoff.sha256: FORCE
 # (25 ps on ASAP7), and the flow's constraints name the slow library in each
 # set_driving_cell. The models are therefore written without any of them,
 # with the port slews left to the tables of the model. The hand-off SDC of
-# each corner comes later in the same session and keeps its drivers.
+# each corner comes later in the same session and keeps its drivers. The
+# flow of the speed grade leaves out the setup paths of the free scan_en,
+# which the models keep, as in release 1.0.
 $(HANDOFF_OUT)/handoff.pass: $(HANDOFF_OUT)/handoff.sha256
 	rm -rf $(HANDOFF_OUT)/egilsay_fm* $(HANDOFF_OUT)/work $(HANDOFF_OUT)/handoff.pass
 	mkdir -p $(HANDOFF_OUT)/work
 	cp $(FLOW_OUT)/final.gds $(HANDOFF_OUT)/egilsay_fm.gds
 	cp $(FLOW_OUT)/final.v $(HANDOFF_OUT)/egilsay_fm.v
 	cp $(FLOW_OUT)/6_final.spef $(HANDOFF_OUT)/egilsay_fm.spef
-	grep -v '^set_driving_cell' $(FLOW_OUT)/6_final.sdc > $(HANDOFF_OUT)/work/model.sdc
+	grep -v '^set_driving_cell' $(FLOW_OUT)/6_final.sdc \
+	  | perl -0pe 's/^set_false_path -setup\\\n\s*-from \[get_ports \{scan_en\}\]\n//mg' > $(HANDOFF_OUT)/work/model.sdc
 	$(call view_session,ss)
 	$(call view_session,tt)
 	$(call view_session,ff)

@@ -242,7 +242,7 @@ $(FLOW_OUT)/final.sha256: FORCE | $(FLOW_OUT)/5_route.odb
 	$(call hash_stamp,$(call stage_part,FINAL,),$(FINAL_INPUTS))
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.sha256
-	rm -f $(FLOW_OUT)/6_* $(FLOW_OUT)/final.*
+	rm -f $(FLOW_OUT)/6_* $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $(FLOW_OUT)/6_final.def $(FLOW_OUT)/final.def
