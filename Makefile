@@ -14,18 +14,21 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/fast.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the flow runs through
 # global placement with its checks; equivalence is proved on the placed
 # netlist; the early sign-off judges constraints and taps on the placed DEF.
-# The patched design of release 1.1 gets its bench, coverage and mutants.
+# The patched design of release 1.1 gets its bench, coverage and mutants, and
+# the speed grade of release 1.2 its flow through global placement with the
+# same checks.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-flow
-ci: ci-signoff ci-flow ci-eco
+ci: ci-signoff ci-flow ci-eco ci-fast
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
@@ -36,8 +39,9 @@ ci-flow: build/flow/3_3_place_gp.v
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks on
-# the same database, for release 1.0 and then for the change of release 1.1.
-# Run it from a clean checkout to rebuild every stage.
+# the same database, for release 1.0, then for the change of release 1.1 and
+# then for the speed grade of release 1.2. Run it from a clean checkout to
+# rebuild every stage.
 .PHONY: signoff
 signoff: build/flow/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
@@ -46,6 +50,7 @@ signoff: build/flow/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory utilization reset-x buffers
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory fast-signoff
 
 # TIMING RECORDS
 # The worst paths of a sign-off run, and the slack at the block's boundary

@@ -196,6 +196,12 @@ proc write_handoff_sdc {final_sdc file corner arrivals} {
           lappend crossings [join $line]
         } elseif {[lindex $from 0] eq "get_ports" && ![dict exists $words -to] && [lindex $from 1] eq "rst_n"} {
           lappend resets [join $line]
+        } elseif {[lindex $from 0] eq "get_ports" && ![dict exists $words -to] && [lindex $from 1] eq "scan_en"
+                  && [dict exists $words -setup] && ![dict exists $words -hold]} {
+          # The speed grade's flow leaves out the setup paths of scan_en,
+          # which it keeps free. This SDC holds the test enables at 0, so
+          # no such path is left to exclude.
+          continue
         } else {
           error "no reason known for the exception: $command"
         }
