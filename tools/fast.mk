@@ -12,7 +12,7 @@ FAST_TREE    := $(FAST_OUT)/tree
 FAST_MAKE     = $(MAKE) --no-print-directory -C $(FAST_TREE)
 FAST_CONFIG  := signoff/egilsay_fm_fast.toml
 
-.PHONY: fast fast-tree fast-signoff fast-handoff ci-fast
+.PHONY: fast fast-tree fast-signoff fast-handoff fast-picture ci-fast
 
 # PATCHED COPY
 # Brought up to date when a file of the checkout or a patch changes, file by
@@ -64,6 +64,14 @@ fast-handoff: fast | $(HANDOFF_OUT)/handoff.pass
 	@if cmp -s $(HANDOFF_OUT)/egilsay_fm.lef $(FAST_OUT)/handoff/egilsay_fm.lef; then \
 	  echo "LEF of 1.2 equals that of 1.0"; else echo "LEF of 1.2 differs from that of 1.0"; \
 	  diff $(HANDOFF_OUT)/egilsay_fm.lef $(FAST_OUT)/handoff/egilsay_fm.lef | head -n 20; exit 1; fi
+
+# PICTURE
+# The routed layout of the grade, drawn as that of 1.0 is.
+fast-picture: doc/layout_1_2.png
+
+doc/layout_1_2.png: $(FAST_OUT)/flow/final.def
+	$(FAST_MAKE) layout-picture
+	cp $(FAST_TREE)/doc/layout.png $@
 
 # CONTINUOUS INTEGRATION
 # The grade's flow through global placement with its checks, the
