@@ -5,6 +5,8 @@ One row per run of the layout flow that decided something. Setup figures are
 at SS and hold at FF, with 5% OCV and 27/8 ps uncertainty. Before the clock
 tree the clocks are ideal, so hold at the SRAM inputs is still open. The
 records beside this table give the paths, the diagnosis and the fix.
+Runs 18 on are the speed grade of release 1.2, with the core clock at
+800 ps; the runs before them are at 888.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,30 @@ records beside this table give the paths, the diagnosis and the fix.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280 and 7,304
+   * - ``18_grade_first``
+     - speed grade: the 1.0 flow at 800 ps, to GDS
+     - -19.7 (flow)
+     - -34.5 (flow)
+     - +4.3 (flow)
+     - 0
+     - not run
+     - 7,376
+   * - ``19_grade_scan_en``
+     - speed grade without setup repair on ``scan_en``, and with a 20 ps
+       setup margin beside it; sign-off of the first stopped at its frozen
+       pins
+     - +45.5 and +28.1 (flow); +48.8 (sign-off of the first)
+     - 0
+     - +7.5 and +7.9 (flow); +7.5 (sign-off of the first)
+     - 0
+     - not run; sign-off's routing check passed on the first
+     - 7,383 and 7,380
+   * - ``20_grade_pins``
+     - speed grade with the pins of 1.0: the layout of release 1.2,
+       whole sign-off with ``--record`` and own checks
+     - +10.0 (flow), +21.7 (sign-off)
+     - 0
+     - +8.3 (flow), +7.8 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,391

@@ -40,3 +40,24 @@ egilsay_fm-eco,setup_slack_ns,0.077898
 egilsay_fm-eco,synth_cells,33051
 egilsay_fm-eco,timed_endpoints,49799
 egilsay_fm-eco,wire_length_um,533837
+egilsay_fm-fast,bench_batch_cycles,3389
+egilsay_fm-fast,bench_full_end_ns,2535.6
+egilsay_fm-fast,bench_full_start_ns,888
+egilsay_fm-fast,bench_idle_end_ns,4488.8
+egilsay_fm-fast,bench_idle_start_ns,2888.8
+egilsay_fm-fast,bench_maxdist_limited_keypoints,230
+egilsay_fm-fast,bench_quarter_end_ns,6934
+egilsay_fm-fast,bench_quarter_start_ns,5308
+egilsay_fm-fast,cell_area_um2,7393.58
+egilsay_fm-fast,core_area_um2,36937.6
+egilsay_fm-fast,die_area_um2,39214.4
+egilsay_fm-fast,excepted_endpoints,204
+egilsay_fm-fast,exceptions,8
+egilsay_fm-fast,hold_slack_ns,0.007834
+egilsay_fm-fast,max_delays_ns,10.8
+egilsay_fm-fast,period_ns,0.8
+egilsay_fm-fast,power_mw,81.19
+egilsay_fm-fast,setup_slack_ns,0.021672
+egilsay_fm-fast,synth_cells,33372
+egilsay_fm-fast,timed_endpoints,49801
+egilsay_fm-fast,wire_length_um,565071
