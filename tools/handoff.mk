@@ -9,7 +9,7 @@ HANDOFF_CORES   ?= 4
 
 HANDOFF_INPUTS := $(addprefix $(FLOW_OUT)/,6_final.odb 6_final.sdc 6_final.spef final.gds final.v) \
   constraints/egilsay_fm.sdc $(addprefix flow/scripts/,write_views.tcl handoff_sdc.tcl) \
-  scripts/check_handoff.py scripts/handoff_power.py
+  scripts/check_handoff.py scripts/handoff_power.py scripts/model_sdc.py
 POWER_INPUTS   := $(BENCH_FILES) tools/checks.mk tools/power_sim.sh tools/gate_models.sh scripts/vcd_windows.py \
   $(addprefix flow/scripts/,power_windows.tcl write_netlist.tcl check_gating.tcl read_design.tcl scan_common.tcl)
 
@@ -40,8 +40,7 @@ $(HANDOFF_OUT)/handoff.pass: $(HANDOFF_OUT)/handoff.sha256
 	cp $(FLOW_OUT)/final.gds $(HANDOFF_OUT)/egilsay_fm.gds
 	cp $(FLOW_OUT)/final.v $(HANDOFF_OUT)/egilsay_fm.v
 	cp $(FLOW_OUT)/6_final.spef $(HANDOFF_OUT)/egilsay_fm.spef
-	grep -v '^set_driving_cell' $(FLOW_OUT)/6_final.sdc \
-	  | perl -0pe 's/^set_false_path -setup\\\n\s*-from \[get_ports \{scan_en\}\]\n//mg' > $(HANDOFF_OUT)/work/model.sdc
+	python3 scripts/model_sdc.py $(FLOW_OUT)/6_final.sdc -o $(HANDOFF_OUT)/work/model.sdc
 	$(call view_session,ss)
 	$(call view_session,tt)
 	$(call view_session,ff)
