@@ -254,6 +254,12 @@ def timer_faults(log, status):
         faults.append(f"exit {status}")
     elif "max" not in slack or "min" not in slack:
         faults.append("no worst slack reported")
+    else:
+        # The views must meet timing as they stand: a path that misses
+        # under the hand-off constraints is a fault of the views.
+        for side, name in (("max", "setup"), ("min", "hold")):
+            if slack[side] < 0:
+                faults.append(f"worst {name} slack {slack[side]:.2f} ps is negative")
     return faults, library_warnings, slack
 
 

@@ -21,6 +21,23 @@ proc final_sdc_commands {file} {
   return $commands
 }
 
+# Whether an object of the final SDC names scan-enable pins alone: one
+# get_pins, or a list of them as write_sdc gives it.
+proc scan_enable_pins_only {object} {
+  set objects [expr {[lindex $object 0] eq "get_pins" ? [list $object] : $object}]
+  foreach item $objects {
+    if {[lindex $item 0] ne "get_pins"} {
+      return 0
+    }
+    foreach name [lindex $item 1] {
+      if {![string match */SE $name]} {
+        return 0
+      }
+    }
+  }
+  return [llength $objects]
+}
+
 # Options with a value, as a dict, the flags as keys with an empty value,
 # and the rest in order under the key "".
 proc command_words {words} {
@@ -196,11 +213,12 @@ proc write_handoff_sdc {final_sdc file corner arrivals} {
           lappend crossings [join $line]
         } elseif {[lindex $from 0] eq "get_ports" && ![dict exists $words -to] && [lindex $from 1] eq "rst_n"} {
           lappend resets [join $line]
-        } elseif {[lindex $from 0] eq "get_ports" && ![dict exists $words -to] && [lindex $from 1] eq "scan_en"
-                  && [dict exists $words -setup] && ![dict exists $words -hold]} {
-          # The speed grade's flow leaves out the setup paths of scan_en,
-          # which it keeps free. This SDC holds the test enables at 0, so
-          # no such path is left to exclude.
+        } elseif {[lindex $from 0] eq "get_ports" && [lindex $from 1] eq "scan_en" && [dict exists $words -setup]
+                  && ![dict exists $words -hold] && [dict exists $words -to]
+                  && [scan_enable_pins_only [dict get $words -to]]} {
+          # The speed grade's flow leaves out the setup paths from scan_en,
+          # which it keeps free, into the scan-enable pins. This SDC holds
+          # those pins at 0, so no such path is left to exclude.
           continue
         } else {
           error "no reason known for the exception: $command"

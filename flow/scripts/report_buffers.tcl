@@ -11,6 +11,7 @@ set origins {
   {*            clkbuf_*     "clock tree"}
   {*            hold*        "hold repair"}
   {*            load_slew*   "design repair"}
+  {*            max_cap*     "design repair"}
   {*            input*       "port buffers"}
   {*            output*      "port buffers"}
   {3_3_place_gp rebuffer*    "placement repair"}
