@@ -19,6 +19,15 @@ since outline, pins and blockages are kept, so the top's floorplan does not
 change. The figures of this note are those of 1.0 unless they name 1.1;
 where 1.1 differs, the ECO note gives both.
 
+Release 1.2, the speed grade of 1.1 at 1.25 GHz (``clk`` at 800 ps), has
+the same views, written and checked by ``make fast-handoff`` into
+``build/fast/handoff``. It is placed and routed again from synthesis, with
+the pins, outline and supply straps of 1.0, and its LEF equals that of 1.0,
+so it drops into the same floorplan. Its timing models, SDCs and SPEF are
+its own, and the top must take them whole rather than mix them with those
+of 1.0 or 1.1. The sections below give the figures of 1.2 where they
+differ, and the speed grade note gives the rest.
+
 Views
 -----
 
@@ -126,6 +135,11 @@ The models carry the insertion delay in their arcs, so the top must not add
 it a second time, and it balances its own registers of these ports to the
 block's mean arrival.
 
+In release 1.2 the mean arrival of ``clk`` is 297.4 ps at SS, 236.3 ps at TT
+and 204.5 ps at FF, and of ``hclk`` 122.4, 94.1 and 78.7 ps; the registers
+of the port paths lie within 14.3 ps of the mean (run 21). The top must
+balance to these figures, not to those of 1.0.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,13 +153,18 @@ block's mean arrival.
      - 2,500 ps
      - 52 on the AHB side
 
+In release 1.2, ``clk`` runs at 800 ps and every other figure of the table is
+unchanged.
+
 ``clk`` and ``hclk`` are asynchronous. Every path between them ends in a
 synchronizer or in data held by the handshake, and is bounded by one ``clk``
-period without clock latency. ``rst_n`` is asynchronous too and enters only
+period without clock latency (888.9 ps, 800 ps in 1.2). ``rst_n`` is asynchronous too and enters only
 the reset synchronizer.
 
 The block was closed against these budgets, counted from the mean clock
-arrival at the registers. Each input has a minimum delay of 0.
+arrival at the registers. Each input has a minimum delay of 0. Release 1.2
+keeps the same budgets in ps, so the part of each core port path inside the
+block is 88.9 ps shorter.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +221,9 @@ Slack at the boundary
 The block's worst hold path starts at a port, so the top should know the
 margin at the boundary apart from the one inside. At sign-off the worst hold
 at FF is +3.7 ps in release 1.0 and +2.5 ps in release 1.1, on ``hwrite``
-into ``u_host.u_slave.write``. The AHB inputs carry the least hold margin of
+into ``u_host.u_slave.write``. In release 1.2 it is +5.9 ps, on
+``scan_in[15]`` into a scan input of the crossing, and the AHB bus inputs
+keep at least +14.0 ps (``hwdata[4]``; ``hresetn`` +9.4 ps). The AHB inputs carry the least hold margin of
 the block. The five new write-data flops of 1.1 load the clock net of the AHB
 transfer gate, which delays the capture clock of that register by 1.2 ps.
 
@@ -212,15 +233,19 @@ transfer gate, which delays the capture clock of that register by 1.2 ps.
    * - paths
      - 1.0 (run 15)
      - 1.1 (run 16)
+     - 1.2 (run 21)
    * - input to register
      - +3.7
      - +2.5
+     - +5.9
    * - register to output
      - +46.2
      - +47.1
+     - +43.2
    * - register to register
      - +5.1
      - +5.1
+     - +8.1
 
 The same split on the hand-off views (netlist, SPEF and the stand-alone SDC
 of each corner, in a plain timer session) comes from ``make boundary-slack``.
@@ -265,6 +290,51 @@ inputs.
      - +107.4
      - +116.1
      - +618.6
+
+.. list-table:: Hand-off views of release 1.2, ``make boundary-slack BOUNDARY_VIEWS=build/fast/handoff``, ps
+   :header-rows: 1
+
+   * - paths
+     - hold SS
+     - hold TT
+     - hold FF
+     - setup SS
+   * - input to register
+     - +32.7
+     - +17.1
+     - +10.7
+     - +68.4
+   * - input to SRAM (``scan_en`` into the SRAM enables)
+     - +152.5
+     - +101.4
+     - +75.3
+     - +85.1
+   * - register to output
+     - +75.3
+     - +49.4
+     - +34.5
+     - +136.1
+   * - register to register
+     - +20.4
+     - +15.5
+     - +8.2
+     - +22.6
+   * - register to SRAM
+     - +75.2
+     - +38.9
+     - +18.5
+     - +114.5
+   * - SRAM to register
+     - +82.0
+     - +98.0
+     - +106.3
+     - +533.4
+
+As for 1.1, the views read the input side of 1.2 more optimistically for
+hold than sign-off does (+10.7 ps against +5.9 ps at FF, on the same
+``scan_in[15]`` path). ``scan_en`` is timed in the views as data into the
+SRAM enables with its budget of 311 ps, as in 1.0, and meets it with 85 ps
+to spare at SS.
 
 Constraints
 -----------
@@ -422,11 +492,18 @@ and the block's own, since the two add. The worst drop is at the score
 memory, whose power is the specification's estimate, and the figure moves
 with that estimate.
 
+In release 1.2 the same analysis gives 2.72% on VDD and 2.79% (19.5 mV) on
+VSS (run 21), which leaves 0.28 and 0.21 points to the top. The SRAM
+estimates were stated for 1.125 GHz; scaled by 1.25/1.125, they would raise
+the drops to about 2.82% and 2.90% by calculation (the speed grade note), so
+the top should budget its own drop to the M9 pins of 1.2 against that.
+
 Power
 -----
 
 Standard-cell power at TT is 12.35 mW at full load, 1.37 mW at idle (11.1%)
-and 4.67 mW at quarter load (37.8%), run 14. The SRAMs add about 34.7 mW in
+and 4.67 mW at quarter load (37.8%), run 14. In release 1.2 it is 14.13 mW,
+1.61 mW (11.4%) and 5.39 mW (38.2%), run 21. The SRAMs add about 34.7 mW in
 every window by their typical-only views, mostly internal power at their
 clock pins, which run free. The specification gives 28 mW for them (3 mW for
 each descriptor bank and 2 mW for each other SRAM). Both SRAM figures are

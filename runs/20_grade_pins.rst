@@ -60,9 +60,23 @@ at eight jobs), then the project's checks in the same copy:
    buffers PASS: 7883 buffers (BUF 2225, HB 5658), 0 without an origin, on 6_final.odb
 
 The power check above ran before the grade's constant budget was set; it
-printed the 1.0 budget of 1.13 mW. The budget of the grade, 0.2 x full -
-idle of these routed figures, is 0.2 x 14.291 - 1.710 = 1.148 mW, kept as
-1.14 mW (the speed grade note, section Power).
+printed the 1.0 budget of 1.13 mW. By these figures the grade's budget would
+be 0.2 x 14.291 - 1.710 = 1.148 mW; run 21 replaced the layout, and the
+budget comes from its figures.
+
+The hand-off of this layout (``make fast-handoff``) wrote every view, and the
+LEF equalled that of 1.0, but the stand-alone SDCs read a worst setup slack
+of -571.3 ps at SS, -281.3 ps at TT and -117.9 ps at FF, and the hand-off
+check still passed, since it did not judge the slack. The failing paths run
+from ``scan_en`` to the SRAM enables (``ce_in``, ``we_in``). The hand-off
+constraints hold only the ``SE`` pins at 0 and time ``scan_en`` as data with
+its 311 ps budget, as in release 1.0, whose flow repaired those paths. The
+grade's flow had left out every setup path from ``scan_en``, these
+functional ones too, so nothing repaired them; sign-off does not see them,
+since it holds ``scan_en`` at 0 in the functional mode and at 1 in the shift
+mode. Decisions: the flow leaves out only the paths into the ``SE`` pins
+(run 21), and the hand-off check fails on a negative worst slack in any
+corner (it now fails on this layout's views).
 
 .. list-table:: Sign-off figures
    :header-rows: 1

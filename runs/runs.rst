@@ -187,3 +187,13 @@ Runs 18 on are the speed grade of release 1.2, with the core clock at
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,391
+   * - ``21_grade_scan_enable``
+     - speed grade with only the scan-enable pins left out of setup repair:
+       the layout of release 1.2, whole sign-off with ``--record``, own
+       checks and hand-off
+     - +20.0 (flow), +29.1 (sign-off)
+     - 0
+     - +5.3 (flow), +5.9 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,354

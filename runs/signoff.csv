@@ -48,16 +48,16 @@ egilsay_fm-fast,bench_idle_start_ns,2888.8
 egilsay_fm-fast,bench_maxdist_limited_keypoints,230
 egilsay_fm-fast,bench_quarter_end_ns,6934
 egilsay_fm-fast,bench_quarter_start_ns,5308
-egilsay_fm-fast,cell_area_um2,7393.58
+egilsay_fm-fast,cell_area_um2,7357.02
 egilsay_fm-fast,core_area_um2,36937.6
 egilsay_fm-fast,die_area_um2,39214.4
 egilsay_fm-fast,excepted_endpoints,204
 egilsay_fm-fast,exceptions,8
-egilsay_fm-fast,hold_slack_ns,0.007834
+egilsay_fm-fast,hold_slack_ns,0.005903
 egilsay_fm-fast,max_delays_ns,10.8
 egilsay_fm-fast,period_ns,0.8
-egilsay_fm-fast,power_mw,81.19
-egilsay_fm-fast,setup_slack_ns,0.021672
-egilsay_fm-fast,synth_cells,33372
-egilsay_fm-fast,timed_endpoints,49801
-egilsay_fm-fast,wire_length_um,565071
+egilsay_fm-fast,power_mw,81.0274
+egilsay_fm-fast,setup_slack_ns,0.029122
+egilsay_fm-fast,synth_cells,33271
+egilsay_fm-fast,timed_endpoints,49800
+egilsay_fm-fast,wire_length_um,569858
