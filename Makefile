@@ -39,12 +39,15 @@ ci-flow: build/flow/3_3_place_gp.v
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks on
-# the same database, for release 1.0, then for the change of release 1.1 and
-# then for the speed grade of release 1.2. Run it from a clean checkout to
-# rebuild every stage.
+# the same database (the equivalence of the routed netlist among them), for
+# release 1.0, then for the change of release 1.1 and then for the speed
+# grade of release 1.2. Run it from a clean checkout to rebuild every stage.
+# The change of 1.1 gets no utilization or buffer report: it keeps the
+# floorplan of 1.0, and its edit is not one of the flow's stages.
 .PHONY: signoff
 signoff: build/flow/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eq EQ_NETLIST=build/flow/final.v EQ_NAME=final
 	$(MAKE) --no-print-directory power POWER_STAGE=6_final
 	$(MAKE) --no-print-directory gating vt-share CHECK_DESIGN=build/flow/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
