@@ -222,7 +222,10 @@ Results
 From run ``21_grade_scan_enable`` (``runs/21_grade_scan_enable.rst``), the
 sign-off of the grade with ``--record`` and the project's checks in the
 copy, against release 1.1 (run ``16_eco``, reproduced by run
-``17_release_1_1``). The README gives the same table with the runs of each
+``17_release_1_1``). The release run ``22_release_1_2``, from a clean
+checkout of commit 21bc968, rebuilt the grade's layout byte for byte, gave
+SIGNOFF PASS for 1.0, 1.1 and 1.2 with their records compared, and passed
+every project check and the hand-off of all three. The README gives the same table with the runs of each
 figure.
 
 .. list-table::

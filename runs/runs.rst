@@ -197,3 +197,12 @@ Runs 18 on are the speed grade of release 1.2, with the core clock at
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,354
+   * - ``22_release_1_2``
+     - release 1.2 from a clean checkout: 1.0, 1.1 and 1.2 rebuilt and
+       signed off, own checks and hand-off of all three
+     - +80.2, +77.9 and +29.1 (sign-off)
+     - 0
+     - +3.7, +2.5 and +5.9 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280, 7,304 and 7,357
