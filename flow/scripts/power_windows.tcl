@@ -6,6 +6,11 @@ set supply_volts       0.70     ;# typical corner of the cell libraries
 set windows            {full idle quarter}
 set annotated_min      0.95
 
+# GOALS
+# A release can also bound the figures themselves, as pairs of figure and
+# greatest value: full, idle or quarter in mW, idle_ratio or quarter_ratio.
+set power_goals        {}
+
 # LIBRARIES
 # Power is taken at the typical corner. The slow corner is there only
 # because the constraints name a slow cell as the driver of the inputs. The
@@ -121,7 +126,24 @@ lappend results [list "idle / full" [format "%.1f%%" [expr {100 * $idle_ratio}]]
 lappend results [list "quarter / full" [format "%.1f%%" [expr {100 * $quarter_ratio}]] \
   [format "at most %.0f%%" [expr {100 * $quarter_ratio_max}]] [expr {$quarter_ratio <= $quarter_ratio_max}]]
 lappend results [list "constant match power" [format "%.3f mW" $constant_mw] \
-  [format "at most %.1f mW" $constant_budget_mw] [expr {$constant_mw <= $constant_budget_mw}]]
+  [format "at most %.2f mW" $constant_budget_mw] [expr {$constant_mw <= $constant_budget_mw}]]
+foreach goal $power_goals {
+  lassign $goal figure bound
+  switch -- $figure {
+    full - idle - quarter {
+      lappend results [list "$figure, goal" [format "%.3f mW" $power($figure)] \
+        [format "at most %.3f mW" $bound] [expr {$power($figure) <= $bound}]]
+    }
+    idle_ratio - quarter_ratio {
+      set value [set $figure]
+      lappend results [list "[lindex [split $figure _] 0] / full, goal" [format "%.1f%%" [expr {100 * $value}]] \
+        [format "at most %.1f%%" [expr {100 * $bound}]] [expr {$value <= $bound}]]
+    }
+    default {
+      error "unknown power goal $figure"
+    }
+  }
+}
 foreach window $windows {
   lappend results [list "annotated pins, $window" [format "%.1f%%" [expr {100 * $share($window)}]] \
     [format "at least %.0f%%" [expr {100 * $annotated_min}]] [expr {$share($window) >= $annotated_min}]]
