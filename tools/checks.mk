@@ -112,3 +112,19 @@ reset-x: $(CELL_MODELS)
 	$(call reset_x_run,rtl,$(RTL_FILES) $(wildcard sim/models/*.sv))
 	@tools/gate_models.sh $(SYNTH_NETLIST) $(CHECK_OUT)/reset_x/models > $(CHECK_OUT)/reset_x/models.f
 	$(call reset_x_run,netlist,$(CELL_MODELS) -f $(CHECK_OUT)/reset_x/models.f $(SYNTH_NETLIST))
+
+# POWER BREAKDOWN
+# The power of a stage's cells by kind and by unit, priced with the activity
+# that the power check left for the same stage.
+BREAKDOWN_OUT = $(CHECK_OUT)/breakdown_$(POWER_STAGE)
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -f $(CHECK_OUT)/power_$(POWER_STAGE)/full.saif || \
+	  { echo "power_breakdown FAIL: no activity for $(POWER_STAGE), the power check has not run on it"; exit 1; }
+	@rm -rf $(BREAKDOWN_OUT)
+	@mkdir -p $(BREAKDOWN_OUT)
+	$(call check_script,power_breakdown.tcl,POWER_STAGE=$(POWER_STAGE) SAIF_DIR=$(CHECK_ABS)/power_$(POWER_STAGE) \
+	  BREAKDOWN_DIR=$(abspath $(BREAKDOWN_OUT)),power_breakdown_$(POWER_STAGE),)
+	python3 scripts/power_breakdown.py $(BREAKDOWN_OUT) --title "Power breakdown of $(POWER_STAGE)" \
+	  -o $(BREAKDOWN_OUT)/breakdown.txt
