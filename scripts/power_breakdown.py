@@ -37,6 +37,7 @@ UNIT_RULES = (
     (r"u_ctrl\.", "control"),
     (r"u_core_reset\.", "control"),
 )
+SHORT = ("free tree", "gated tree", "gates", "clock pins", "registers", "logic", "hold bufs", "other bufs")
 KINDS = ("clock tree, free clock", "clock tree, gated", "clock gates", "clock pins of flops",
          "registers", "combinational logic", "hold buffers", "other buffers")
 
@@ -209,13 +210,12 @@ def main():
         lines.append(f"{unit:36s} {row['full']:8.3f} {100 * row['full'] / totals['full']:5.1f}% "
                      f"{row['idle']:8.3f} {row['quarter']:8.3f} {constant(row):8.3f}")
     lines += ["", "BY UNIT AND KIND (full window)",
-              f"{'unit':18s}" + "".join(f" {kind.split(',')[0][:11]:>11s}" for kind in KINDS)]
+              f"{'unit':18s}" + "".join(f" {short:>11s}" for short in SHORT)]
     for unit, row in sorted(by_unit.items(), key=lambda item: -item[1]["full"]):
         if max(abs(value) for value in row.values()) < 0.0005:
             continue
         lines.append(f"{unit:18s}" + "".join(f" {table[(kind, unit)]['full']:11.3f}" if (kind, unit) in table
                                                else f" {0.0:11.3f}" for kind in KINDS))
-    lines.append("Kinds in that order: " + "; ".join(KINDS) + ".")
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
