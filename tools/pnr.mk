@@ -126,9 +126,11 @@ doc/layout.png: $(FLOW_OUT)/final.def flow/scripts/save_image.tcl
 # CLOCK TREE
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it, so
 # the tree gets the skew target of flow/config.mk as its limit. CTS_ARGS
-# replaces the flow's own options, which are therefore repeated here.
+# replaces the flow's own options, which are therefore repeated here. Where
+# flow/config.mk sets CTS_MAX_SLEW, the leaves aim at that slew (ps) in place
+# of the one that the tree builder takes from the libraries.
 CTS_TOOL_ARGS := CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-  -root_buf $$(CTS_ROOT_BUFFER) -max_skew $$(CLOCK_SKEW_TARGET)'
+  -root_buf $$(CTS_ROOT_BUFFER) -max_skew $$(CLOCK_SKEW_TARGET)$$(if $$(CTS_MAX_SLEW), -max_slew $$(CTS_MAX_SLEW))'
 
 # The platform's config.mk sets DONT_USE_CELLS after the design's, so the
 # lists of later stages reach the flow on the command line.
