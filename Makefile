@@ -15,20 +15,21 @@ include tools/scan.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/fast.mk
+include tools/lowpower.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the flow runs through
 # global placement with its checks; equivalence is proved on the placed
 # netlist; the early sign-off judges constraints and taps on the placed DEF.
 # The patched design of release 1.1 gets its bench, coverage and mutants, and
-# the speed grade of release 1.2 its flow through global placement with the
-# same checks.
+# the speed grade of release 1.2 and the power recovery of release 1.3 their
+# flows through global placement with the same checks.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-flow
-ci: ci-signoff ci-flow ci-eco ci-fast
+ci: ci-signoff ci-flow ci-eco ci-fast ci-lowpower
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
@@ -40,8 +41,9 @@ ci-flow: build/flow/3_3_place_gp.v
 # SIGN-OFF
 # The whole sign-off of the routed layout, then the project's own checks on
 # the same database (the equivalence of the routed netlist among them), for
-# release 1.0, then for the change of release 1.1 and then for the speed
-# grade of release 1.2. Run it from a clean checkout to rebuild every stage.
+# release 1.0, then for the change of release 1.1, the speed grade of
+# release 1.2 and the power recovery of release 1.3. Run it from a clean
+# checkout to rebuild every stage.
 # The change of 1.1 gets no utilization or buffer report: it keeps the
 # floorplan of 1.0, and its edit is not one of the flow's stages.
 .PHONY: signoff
@@ -54,6 +56,7 @@ signoff: build/flow/final.gds
 	$(MAKE) --no-print-directory utilization reset-x buffers
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory fast-signoff
+	$(MAKE) --no-print-directory lowpower-signoff
 
 # TIMING RECORDS
 # The worst paths of a sign-off run, and the slack at the block's boundary
