@@ -11,7 +11,7 @@ LOWPOWER_TREE    := $(LOWPOWER_OUT)/tree
 LOWPOWER_MAKE     = $(MAKE) --no-print-directory -C $(LOWPOWER_TREE)
 LOWPOWER_CONFIG  := signoff/egilsay_fm_lowpower.toml
 
-.PHONY: lowpower lowpower-tree lowpower-signoff lowpower-handoff lowpower-picture ci-lowpower
+.PHONY: lowpower lowpower-tree lowpower-signoff lowpower-handoff lowpower-picture ci-lowpower ci-lowpower-bench
 
 # PATCHED COPY
 $(LOWPOWER_OUT)/tree.sha256: FORCE
@@ -67,6 +67,12 @@ doc/layout_1_3.png: $(LOWPOWER_OUT)/flow/final.def
 
 # CONTINUOUS INTEGRATION
 # The flow of 1.3 through global placement with its checks, the equivalence
-# of its placed netlist and the early sign-off on its DEF.
+# of its placed netlist and the early sign-off on its DEF; and the bench,
+# coverage and mutants of its RTL. The bench target has no prerequisite,
+# since CI runs it beside the flow and makes the copy first.
 ci-lowpower: $(LOWPOWER_TREE)/Makefile
 	$(LOWPOWER_MAKE) ci-flow SIGNOFF_CONFIG=$(LOWPOWER_CONFIG)
+
+ci-lowpower-bench:
+	@test -f $(LOWPOWER_TREE)/Makefile || { echo "ci-lowpower-bench FAIL: no copy in $(LOWPOWER_TREE)"; exit 1; }
+	cd $(LOWPOWER_TREE) && signoff run $(LOWPOWER_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
