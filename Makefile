@@ -18,18 +18,32 @@ include tools/fast.mk
 include tools/lowpower.mk
 
 # CONTINUOUS INTEGRATION
-# The sign-off command judges the bench, its coverage and its mutants; the flow runs through
-# global placement with its checks; equivalence is proved on the placed
-# netlist; the early sign-off judges constraints and taps on the placed DEF.
-# The patched design of release 1.1 gets its bench, coverage and mutants, and
-# the speed grade of release 1.2 and the power recovery of release 1.3 their
-# flows through global placement with the same checks.
+# The sign-off command judges the bench, its coverage and its mutants; the
+# flow runs through global placement with its checks; equivalence is proved
+# on the placed netlist; the early sign-off judges constraints and taps on the
+# placed DEF. The RTL of release 1.1 and that of release 1.3 get their bench,
+# coverage and mutants, and the speed grade of release 1.2 and the power
+# recovery of release 1.3 their flows through global placement with the same
+# checks. The benches and the flows run side by side, at eight jobs each,
+# once the patched copies that both read are made.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow
-ci: ci-signoff ci-flow ci-eco ci-fast ci-lowpower
+.PHONY: ci ci-trees ci-benches ci-flows ci-signoff ci-flow
+ci: ci-trees
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-benches > build/ci_benches.log 2>&1 & benches=$$!; \
+	  $(MAKE) --no-print-directory ci-flows; flows=$$?; \
+	  wait $$benches; benches=$$?; cat build/ci_benches.log; \
+	  echo "ci: benches exit $$benches, flows exit $$flows"; \
+	  test $$benches -eq 0 && test $$flows -eq 0
+
+ci-trees: eco-tree fast-tree lowpower-tree
+
+ci-benches: ci-signoff ci-eco ci-lowpower-bench
+
+ci-flows: ci-flow ci-fast ci-lowpower
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci

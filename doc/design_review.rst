@@ -4,8 +4,11 @@ Design review
 The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand. Each finding below was shown with a
 concrete failing case, and the plan was fixed before the RTL was written. A
-second reading of the plan found the cases marked R2. The last column names
-the test or run that covers each one.
+second reading of the plan found the cases marked R2. The cases marked R3
+come from a reviewer of release 1.3's clock-power changes, who read their
+plan with the first version of the RTL change, before any layout of it was
+signed off, and ran release 1.2 and that RTL side by side. The last column
+names the test or run that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +141,44 @@ the test or run that covers each one.
      - Address-phase capture samples ``hresetn`` directly, and a captured
        transfer waits in wait states until the slave leaves reset.
      - testbench run ``ahb_reset``
+   * - R3-1
+     - Release 1.3's plan skips the reloads of the broadcast register and
+       of the tiles' copies. A ``scan_en`` pulse while a keypoint is served
+       reloads every slot and pool tag with all gates open, but leaves the
+       broadcast marks set, so after it the register keeps the old words
+       where release 1.2 loads the new ones; a pulse that leaves a stale
+       grant with an empty queue keeps the mark set into the next keypoint.
+     - high (only with ``scan_en`` raised during a batch)
+     - ``scan_en`` clears ``bcast_held`` and marks every tile copy behind,
+       and an empty queue clears ``bcast_held`` too. Assertions hold that the
+       mark is never set with an empty queue and that the served keypoint's
+       slot is never written while it is held.
+     - the reviewer's side-by-side bench of 1.2 and 1.3 with injected
+       ``scan_en`` pulses (no mismatch after the fix); the gather's
+       assertions in every testbench run
+   * - R3-2
+     - The tile clock enable's ``lane_pending`` term is covered by
+       ``unit_enable`` (a lane has work only from a grant, which opens the
+       unit clock), and it adds a path from the lanes into the enable of the
+       gate at the top of the tile's branch.
+     - medium
+     - The term is dropped; an assertion holds that no lane or bank work is
+       pending with the unit clock closed.
+     - the tile's assertions in every testbench run; the gating check at
+       sign-off
+   * - R3-3
+     - A third level of gating in the tiles leaves fewer free nets near the
+       banks for the SRAM clock chains, and the power figure is only good
+       after the tree.
+     - medium
+     - Judged on the routed layout: the SRAM clock chains found their taps
+       and sign-off's clock checks pass.
+     - sign-off ``clocks`` check of release 1.3; runs 25 to 27
+   * - R3-4
+     - The specification still describes two levels of gating, and new
+       power-only flags (``bcast_held``, ``tile_current``, tile enable
+       terms) give mutants that no port can show.
+     - low
+     - The specification of release 1.3 describes the tile gate and the
+       skipped loads; such survivors are listed with the others.
+     - the release record's mutant list
