@@ -37,10 +37,12 @@ lowpower: $(LOWPOWER_TREE)/Makefile
 # SIGN-OFF OF RELEASE 1.3
 # As for the speed grade: the sign-off command in the copy, then the
 # project's checks on the same database, and the power breakdown of 1.3 and
-# of 1.2, whose power check has run before.
+# of 1.2. The breakdown of 1.2 reads the activity of 1.2's power check,
+# which make signoff has run just before in fast-signoff; run alone, this
+# target builds 1.2's layout and runs that check first.
 LOWPOWER_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-lowpower-signoff: lowpower | $(FLOW_OUT)/final.gds
+lowpower-signoff: lowpower fast | $(FLOW_OUT)/final.gds
 	cd $(LOWPOWER_TREE) && signoff run $(LOWPOWER_CONFIG) -j 8 $(LOWPOWER_SIGNOFF_ARGS)
 	$(LOWPOWER_MAKE) eq EQ_NETLIST=build/flow/final.v EQ_NAME=final
 	$(LOWPOWER_MAKE) power POWER_STAGE=6_final
@@ -49,6 +51,7 @@ lowpower-signoff: lowpower | $(FLOW_OUT)/final.gds
 	$(LOWPOWER_MAKE) utilization UTILIZATION_TARGET=none
 	$(LOWPOWER_MAKE) reset-x buffers
 	$(LOWPOWER_MAKE) power-breakdown POWER_STAGE=6_final
+	test -f $(FAST_OUT)/checks/power_6_final/full.saif || $(FAST_MAKE) power POWER_STAGE=6_final
 	$(FAST_MAKE) power-breakdown POWER_STAGE=6_final
 
 # HAND-OFF OF RELEASE 1.3
