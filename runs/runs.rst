@@ -5,8 +5,9 @@ One row per run of the layout flow that decided something. Setup figures are
 at SS and hold at FF, with 5% OCV and 27/8 ps uncertainty. Before the clock
 tree the clocks are ideal, so hold at the SRAM inputs is still open. The
 records beside this table give the paths, the diagnosis and the fix.
-Runs 18 on are the speed grade of release 1.2, with the core clock at
-800 ps; the runs before them are at 888.9 ps.
+Runs 18 on are at the speed grade's core clock of 800 ps (release 1.2, and
+from run 23 on the power recovery of release 1.3); the runs before them are
+at 888.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,65 @@ Runs 18 on are the speed grade of release 1.2, with the core clock at
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280, 7,304 and 7,357
+   * - ``23_power_breakdown``
+     - no layout run: the routed layout of 1.2 (run 22) priced cell by cell
+       at full, idle and quarter load
+     - +29.1 (sign-off, run 22)
+     - 0
+     - +5.9 (sign-off, run 22)
+     - 0
+     - not run
+     - 7,357
+   * - ``24_tree_trials``
+     - clock tree and global route of four tree settings on the 1.2
+       placement
+     - -55.6 to +28.9 (global route; LVT tree stopped)
+     - not recorded
+     - -1.3 to +7.2 (global route)
+     - not run
+     - not run
+     - 7,241 to 7,390
+   * - ``25_descriptor_and_tile_clocks``
+     - RTL with skipped descriptor loads and tile gates, from synthesis;
+       F routed, its sign-off stopped after 15 passing checks
+     - +22.5 (flow, F)
+     - 0
+     - +6.1 (flow, F)
+     - 0
+     - 0 in the checks that ran
+     - 7,292
+   * - ``26_tree_cells``
+     - run 25's F with BUFx4 to BUFx8 in the tree's cell list, routed;
+       sign-off stopped after 16 passing checks by the review
+     - +25.1 (flow), +30.3 (sign-off)
+     - 0
+     - +6.4 (flow), +5.8 (sign-off)
+     - 0
+     - 0 in the checks that ran
+     - 7,321
+   * - ``27_review_changes``
+     - the reviewed RTL, routed; area over the goal; sign-off cut off by a
+       stop of the machine
+     - +14.3 (flow)
+     - 0
+     - +6.6 (flow)
+     - 0
+     - not run
+     - 7,385
+   * - ``28_hold_margin``
+     - hold margin just under zero with a layout-only hclk hold
+       uncertainty; whole sign-off, which failed the setup goal
+     - +3.3 (flow), +7.6 (sign-off)
+     - 0
+     - +5.2 (flow), +5.0 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,251
+   * - ``29_setup_margin``
+     - setup repair margins of 10 and 20 ps, routed and priced
+     - +13.2 and +25.8 (flow)
+     - 0
+     - +5.4 and +5.2 (flow)
+     - 0
+     - not run
+     - 7,230 and 7,219

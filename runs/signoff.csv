@@ -61,3 +61,25 @@ egilsay_fm-fast,setup_slack_ns,0.029122
 egilsay_fm-fast,synth_cells,33271
 egilsay_fm-fast,timed_endpoints,49800
 egilsay_fm-fast,wire_length_um,569858
+egilsay_fm-lowpower,bench_batch_cycles,3389
+egilsay_fm-lowpower,bench_full_end_ns,2535.6
+egilsay_fm-lowpower,bench_full_start_ns,888
+egilsay_fm-lowpower,bench_idle_end_ns,4488.8
+egilsay_fm-lowpower,bench_idle_start_ns,2888.8
+egilsay_fm-lowpower,bench_maxdist_limited_keypoints,230
+egilsay_fm-lowpower,bench_quarter_end_ns,6934
+egilsay_fm-lowpower,bench_quarter_start_ns,5308
+egilsay_fm-lowpower,cell_area_um2,7221.98
+egilsay_fm-lowpower,cell_power_mw,12.5689
+egilsay_fm-lowpower,core_area_um2,36937.6
+egilsay_fm-lowpower,die_area_um2,39214.4
+egilsay_fm-lowpower,excepted_endpoints,204
+egilsay_fm-lowpower,exceptions,8
+egilsay_fm-lowpower,hold_slack_ns,0.003365
+egilsay_fm-lowpower,max_delays_ns,10.8
+egilsay_fm-lowpower,period_ns,0.8
+egilsay_fm-lowpower,power_mw,79.2344
+egilsay_fm-lowpower,setup_slack_ns,0.036912
+egilsay_fm-lowpower,synth_cells,33536
+egilsay_fm-lowpower,timed_endpoints,49841
+egilsay_fm-lowpower,wire_length_um,575426
