@@ -28,7 +28,7 @@ commits after cf4e63a change only records and documents.
    (1.0) utilization PASS: 54.2% (target 54%, within 1 point), on 2_floorplan.odb
    (1.0) reset_x PASS on the RTL and the netlist
    (1.0) buffers PASS: 5771 buffers (BUF 2412, HB 3359), 0 without an origin, on 6_final.odb
-   (1.1) eqcheck: EQUIVALENT (exit 0), routed netlist against the patched RTL, scan_en=0
+   (1.1) eq: EQUIVALENT (exit 0), routed netlist against the patched RTL, scan_en=0
    (1.1) power_6_final PASS: full 12.377 mW, idle 1.374 mW (11.1%), quarter 4.678 mW (37.8%), constant 0.737 mW
    (1.1) gating PASS: 99.4% of flops behind a clock gate (at least 90%), 62 ungated, on 6_final.odb
    (1.1) vt_share PASS: SLVT 3166 of 41273 cells, 7.7% (at most 25%), on 6_final.odb

@@ -57,7 +57,7 @@ project's checks in the same copy:
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS egilsay_fm-fast: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-   eqcheck: Verdict: EQUIVALENT (exit 0), routed netlist against the 1.1 RTL, scan_en=0
+   eq: EQUIVALENT (exit 0), routed netlist against the 1.1 RTL, scan_en=0
    power_6_final PASS: full 14.133 mW, idle 1.608 mW (11.4%), quarter 5.393 mW (38.2%), constant 0.872 mW
    gating PASS: 99.4% of flops behind a clock gate (at least 90%), 62 ungated, on 6_final.odb
    vt_share PASS: SLVT 1420 of 41682 cells, 3.4% (at most 25%), on 6_final.odb

@@ -28,7 +28,7 @@ releases with all the project's checks, and exited 0. The hand-off took
    PASS  record       23 of 23 items passed
    SIGNOFF PASS egilsay_fm-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-   (1.0) eqcheck: EQUIVALENT (exit 0), routed netlist against the RTL, scan_en=0
+   (1.0) eq: EQUIVALENT (exit 0), routed netlist against the RTL, scan_en=0
    (1.0) power_6_final PASS: full 12.354 mW, idle 1.368 mW (11.1%), quarter 4.667 mW (37.8%), constant 0.737 mW
    (1.0) gating PASS: 99.4% of flops behind a clock gate (at least 90%), 62 ungated, on 6_final.odb
    (1.0) vt_share PASS: SLVT 3080 of 41082 cells, 7.5% (at most 25%), on 6_final.odb
@@ -36,13 +36,13 @@ releases with all the project's checks, and exited 0. The hand-off took
    (1.0) utilization PASS: 54.2% (target 54%, within 1 point), on 2_floorplan.odb
    (1.0) reset_x PASS on the RTL and the netlist
    (1.0) buffers PASS: 5771 buffers (BUF 2412, HB 3359), 0 without an origin, on 6_final.odb
-   (1.1) eqcheck: EQUIVALENT (exit 0), routed netlist against the patched RTL, scan_en=0
+   (1.1) eq: EQUIVALENT (exit 0), routed netlist against the patched RTL, scan_en=0
    (1.1) power_6_final PASS: full 12.377 mW, idle 1.374 mW (11.1%), quarter 4.678 mW (37.8%), constant 0.737 mW
    (1.1) gating PASS: 99.4% of flops behind a clock gate (at least 90%), 62 ungated, on 6_final.odb
    (1.1) vt_share PASS: SLVT 3166 of 41273 cells, 7.7% (at most 25%), on 6_final.odb
    (1.1) scan_shift PASS: 16 chains, 11214 flops, 1584 cycles, 14146 bits compared
    (1.1) reset_x PASS on the patched RTL and its netlist
-   (1.2) eqcheck: EQUIVALENT (exit 0), routed netlist against the 1.1 RTL, scan_en=0
+   (1.2) eq: EQUIVALENT (exit 0), routed netlist against the 1.1 RTL, scan_en=0
    (1.2) power_6_final PASS: full 14.133 mW, idle 1.608 mW (11.4%), quarter 5.393 mW (38.2%), constant 0.872 mW
    (1.2) gating PASS: 99.4% of flops behind a clock gate (at least 90%), 62 ungated, on 6_final.odb
    (1.2) vt_share PASS: SLVT 1420 of 41682 cells, 3.4% (at most 25%), on 6_final.odb

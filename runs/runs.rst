@@ -269,3 +269,12 @@ at 888.9 ps.
      - 0
      - not run
      - 7,230 and 7,219
+   * - ``30_lowpower_signoff``
+     - the layout of release 1.3: whole sign-off with ``--record``, own
+       checks and power breakdowns
+     - +25.8 (flow), +36.9 (sign-off)
+     - 0
+     - +5.2 (flow), +3.4 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,222
