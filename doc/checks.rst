@@ -136,6 +136,14 @@ specification now holds M to that fixed figure (section Power).
 The check also fails when fewer than 95% of the pins get an activity from a
 window, so that names that do not match cannot pass as a quiet design.
 
+A release can also set goals on the figures themselves, as pairs of a
+figure (full, idle or quarter in mW, or a ratio) and its greatest value, in
+``power_goals`` of ``flow/scripts/power_windows.tcl``. Release 1.3 sets
+full load at most 13.43 mW, quarter load at most 5.12 mW, idle at most
+1.608 mW and a quarter-load ratio of at most 38.2%; each goal is printed
+with its bound and fails the check like a limit. Budgets in mW are printed
+to two decimals with their unit.
+
 .. list-table:: Placed database, parasitics estimated from placement, TT, mW
    :header-rows: 1
 
@@ -195,6 +203,22 @@ the figures:
 The whole check takes about 40 s with 4 threads: the netlist simulation of
 the workload run 5 to 10 s, the cut of the 75 MB dump 35 s and the power
 reports 10 s.
+
+Power breakdown
+---------------
+
+``make power-breakdown POWER_STAGE=STAGE`` prices every cell of a stage at
+TT in the three windows, from the activity that the power check left for
+the same stage, and a second time with the flops' data pins and outputs held
+still, which leaves the power of their clock pins. Each cell goes to a kind
+(free and gated clock tree, clock gates, clock pins of flops, registers,
+combinational logic, hold buffers, other buffers) and to a unit, by its
+name or, for the cells that synthesis and layout name plainly, by the unit
+that most of its loads belong to. The script does not compare its totals
+with the power check's; on the routed layouts of 1.2 and 1.3 they equalled
+the power check's cell totals (14.129 and 12.318 mW at full load, runs 23
+and 30). The report is ``build/checks/breakdown_STAGE/breakdown.txt``. It is a record, not a
+limit: release 1.3 was judged against it (the power-recovery note).
 
 Clock gating
 ------------
@@ -344,6 +368,10 @@ Each check was run once on a bad input:
 - ``power``: a stage without a database stops at once. A dump cut short, and
   a log without the idle lines, stop the SAIF step. SAIF files from the RTL
   run give activity to 0.5% of the pins and fail the annotation limit.
+- ``power`` with goals: release 1.3's routed database with a full-load goal
+  of 12.30 mW, under its 12.322 mW, fails the goal's row and the check.
+- ``power-breakdown``: a stage whose power check has not run stops at once,
+  and a cell list cut short stops the sorting script.
 - ``gating``: the synthesized netlist with every clock gate replaced by a
   buffer gives 0.0%.
 - ``vt-share``: the same netlist with every cell turned SLVT gives 100%.

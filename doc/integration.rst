@@ -28,6 +28,14 @@ its own, and the top must take them whole rather than mix them with those
 of 1.0 or 1.1. The sections below give the figures of 1.2 where they
 differ, and the speed grade note gives the rest.
 
+Release 1.3, the speed grade with its power recovered (the same function and
+clocks as 1.2), has the same views, written and checked by
+``make lowpower-handoff`` into ``build/lowpower/handoff``. It is placed and
+routed again from synthesis with the pins, outline and supply straps of 1.0,
+and its LEF equals that of 1.0. Its models, SDCs and SPEF are its own, as
+for 1.2. The sections below give its figures where they differ, and the
+power-recovery note gives the rest.
+
 Views
 -----
 
@@ -140,6 +148,12 @@ and 204.5 ps at FF, and of ``hclk`` 122.4, 94.1 and 78.7 ps; the registers
 of the port paths lie within 14.3 ps of the mean (run 21). The top must
 balance to these figures, not to those of 1.0.
 
+In release 1.3 the mean arrival of ``clk`` is 309.6 ps at SS, 245.2 ps at TT
+and 211.1 ps at FF, and of ``hclk`` 121.0, 92.2 and 76.8 ps (the hand-off
+SDCs of run 30's layout). Its tree is built from smaller buffers, so these
+arrivals are 12 ps (SS) later than those of 1.2, and the top balances to
+them.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,7 +168,8 @@ balance to these figures, not to those of 1.0.
      - 52 on the AHB side
 
 In release 1.2, ``clk`` runs at 800 ps and every other figure of the table is
-unchanged.
+unchanged. Release 1.3 has the clocks of 1.2; its scan chains hold 11,223
+flops, 9 more than those of 1.1 and 1.2.
 
 ``clk`` and ``hclk`` are asynchronous. Every path between them ends in a
 synchronizer or in data held by the handshake, and is bounded by one ``clk``
@@ -223,7 +238,10 @@ margin at the boundary apart from the one inside. At sign-off the worst hold
 at FF is +3.7 ps in release 1.0 and +2.5 ps in release 1.1, on ``hwrite``
 into ``u_host.u_slave.write``. In release 1.2 it is +5.9 ps, on
 ``scan_in[15]`` into a scan input of the crossing, and the AHB bus inputs
-keep at least +14.0 ps (``hwdata[4]``; ``hresetn`` +9.4 ps). The AHB inputs carry the least hold margin of
+keep at least +14.0 ps (``hwdata[4]``; ``hresetn`` +9.4 ps). In release 1.3
+the worst hold path is inside, +3.4 ps from a tile's descriptor copy into a
+lane's operand register; the inputs keep +8.3 ps (``kp_data[174]``) and the
+AHB inputs +13.5 ps (``haddr[5]``). Up to release 1.1 the AHB inputs carried the least hold margin of
 the block. The five new write-data flops of 1.1 load the clock net of the AHB
 transfer gate, which delays the capture clock of that register by 1.2 ps.
 
@@ -234,18 +252,22 @@ transfer gate, which delays the capture clock of that register by 1.2 ps.
      - 1.0 (run 15)
      - 1.1 (run 16)
      - 1.2 (run 21)
+     - 1.3 (run 30)
    * - input to register
      - +3.7
      - +2.5
      - +5.9
+     - +8.3
    * - register to output
      - +46.2
      - +47.1
      - +43.2
+     - +40.8
    * - register to register
      - +5.1
      - +5.1
      - +8.1
+     - +3.4
 
 The same split on the hand-off views (netlist, SPEF and the stand-alone SDC
 of each corner, in a plain timer session) comes from ``make boundary-slack``.
@@ -335,6 +357,61 @@ hold than sign-off does (+10.7 ps against +5.9 ps at FF, on the same
 ``scan_in[15]`` path). ``scan_en`` is timed in the views as data into the
 SRAM enables with its budget of 311 ps, as in 1.0, and meets it with 85 ps
 to spare at SS.
+
+.. list-table:: Hand-off views of release 1.3, ``make boundary-slack BOUNDARY_VIEWS=build/lowpower/handoff``, ps
+   :header-rows: 1
+
+   * - paths
+     - hold SS
+     - hold TT
+     - hold FF
+     - setup SS
+   * - input to register
+     - +43.6
+     - +27.1
+     - +17.2
+     - +69.8
+   * - input to SRAM (``scan_en`` into the SRAM enables)
+     - +143.7
+     - +96.3
+     - +70.8
+     - +70.5
+   * - input to clock gate
+     - +139.7
+     - +98.6
+     - +75.8
+     - +95.1
+   * - register to output
+     - +74.7
+     - +47.8
+     - +31.8
+     - +111.0
+   * - register to register
+     - +9.7
+     - +7.9
+     - +5.2
+     - +25.9
+   * - register to SRAM
+     - +72.8
+     - +41.6
+     - +24.6
+     - +115.5
+   * - register to clock gate
+     - +95.8
+     - +69.2
+     - +49.9
+     - +95.2
+   * - SRAM to register
+     - +87.5
+     - +106.5
+     - +117.1
+     - +537.7
+
+The views read the inputs of 1.3 more optimistically for hold than sign-off
+does (+17.2 ps against +8.3 ps at FF), as for 1.1 and 1.2, and the internal
+paths within the difference of the two extractions (+5.2 ps against +3.4 ps
+at FF; setup +25.9 ps against +36.9 ps at SS). The top should keep the
+sign-off figures as its margins at the inputs.
 
 Constraints
 -----------
@@ -497,13 +574,17 @@ VSS (run 21), which leaves 0.28 and 0.21 points to the top. The SRAM
 estimates were stated for 1.125 GHz; scaled by 1.25/1.125, they would raise
 the drops to about 2.82% and 2.90% by calculation (the speed grade note), so
 the top should budget its own drop to the M9 pins of 1.2 against that.
+In release 1.3 it gives 2.69% on VDD and 2.76% (19.3 mV) on VSS (run 30),
+and about 2.80% and 2.87% with the SRAM estimates scaled the same way, by
+calculation (the power-recovery note).
 
 Power
 -----
 
 Standard-cell power at TT is 12.35 mW at full load, 1.37 mW at idle (11.1%)
 and 4.67 mW at quarter load (37.8%), run 14. In release 1.2 it is 14.13 mW,
-1.61 mW (11.4%) and 5.39 mW (38.2%), run 21. The SRAMs add about 34.7 mW in
+1.61 mW (11.4%) and 5.39 mW (38.2%), run 21, and in release 1.3 12.32 mW,
+1.14 mW (9.2%) and 4.52 mW (36.7%), run 30. The SRAMs add about 34.7 mW in
 every window by their typical-only views, mostly internal power at their
 clock pins, which run free. The specification gives 28 mW for them (3 mW for
 each descriptor bank and 2 mW for each other SRAM). Both SRAM figures are
@@ -516,7 +597,7 @@ tables:
 - standard cells: internal, switching and leakage power, the clock port nets
   and the total, for the full-load, idle and quarter-load windows,
 - limits: the idle and quarter-load ratios of the totals against 15% and 40%,
-  the constant match power M against its budget of 1.13 mW, and the share of
+  the constant match power M against its budget of 1.13 mW (1.21 mW in 1.2, 1.32 mW in 1.3), and the share of
   flops behind a clock gate against 90%, each with its margin (in points for
   a share),
 - SRAMs, apart and marked as estimates: what their typical-only views give in
