@@ -10,7 +10,8 @@ signs off 1.3.
 
 Every 1.3 figure below comes from run 30 (the whole sign-off of the
 layout with ``--record``, and the project's checks on the same database),
-unless another run is named. Every 1.2 figure comes from run 21, whose layout
+unless another run is named; the release run 31 rebuilt that layout byte for
+byte from a clean checkout of commit 1087408 and matched its record. Every 1.2 figure comes from run 21, whose layout
 the release runs of 1.2 and 1.3 rebuilt byte for byte.
 
 What changed
@@ -200,7 +201,11 @@ database.
 Tried and not taken: LVT buffers for the tree (run 24, A) lengthened it by
 87 ps and cost 67 ps of setup after the tree for 1.6% of power; BUFx6f as the
 cluster driver (run 24, C and D) spread the sinks over 832 leaves and raised
-idle power.
+idle power. Not tried, for the breakdown's reasons: a new scan chain order
+(all hold buffers drew 1.2% of full-load power in 1.2, and 1.3 has 1,802
+fewer of them with the chains unchanged, from the repair margins of runs 28
+and 29), a Vt choice by slack (leakage was 0.8%), and moving the existing
+clock gates (the gates themselves drew 3.8%).
 
 The breakdown before and after
 ------------------------------

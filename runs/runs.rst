@@ -278,3 +278,12 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,222
+   * - ``31_release_1_3``
+     - release 1.3 from a clean checkout: 1.0, 1.1, 1.2 and 1.3 rebuilt and
+       signed off, own checks, power breakdowns and hand-off of all four
+     - +80.2, +77.9, +29.1 and +36.9 (sign-off)
+     - 0
+     - +3.7, +2.5, +5.9 and +3.4 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280, 7,304, 7,357 and 7,222
