@@ -27,8 +27,9 @@ hand-off read, carries sign-off's 8 ps. Everything else is run 27's.
      - +7.6 ps at SS, +5.0 ps at FF
      - cell area 7,250.7 um2, cell power 12.627 mW
 
-Hold repair placed 2,374 buffers fewer than in run 27, and the area fell
-137 um2 below it. The sign-off command passed 27 checks (IR, DRC, LVS,
+The layout has 2,374 buffers fewer than run 27's (its buffers were not
+classed by origin, so the share of hold repair in that fall is not known),
+and the area fell 137 um2 below it. The sign-off command passed 27 checks (IR, DRC, LVS,
 frozen, equivalence, bench, gate-level simulation and mutants among them)
 and failed only the goal of +10 ps of setup:
 
