@@ -34,6 +34,10 @@ define check_script
 	  exit $$status
 endef
 
+# A release that names itself in PENDING_NAME lets its checks report the
+# misses that signoff/pending lists under that name as pending.
+PENDING_ARGS = $(if $(PENDING_NAME),PENDING_FILE=$(abspath signoff/pending) PENDING_NAME=$(PENDING_NAME))
+
 # CELL MODELS
 $(CELL_MODELS): $(SYNTH_LIBS)
 	@mkdir -p $(@D)
@@ -52,7 +56,7 @@ define power_windows
 	tools/power_sim.sh $(CHECK_OUT)/power_$(1) $(CHECK_OUT)/power_$(1)/netlist.v $(CELL_MODELS) $(BENCH_FILES)
 	python3 scripts/vcd_windows.py $(CHECK_OUT)/power_$(1)/workload.vcd $(CHECK_OUT)/power_$(1)/sim.log \
 	  --out $(CHECK_OUT)/power_$(1)/
-	$(call check_script,power_windows.tcl,POWER_STAGE=$(1) SAIF_DIR=$(CHECK_ABS)/power_$(1) \
+	$(call check_script,power_windows.tcl,POWER_STAGE=$(1) SAIF_DIR=$(CHECK_ABS)/power_$(1) $(PENDING_ARGS) \
 	  REPORT_FILE=$(CHECK_ABS)/power_$(1)/power.txt,power_$(1),$(CHECK_OUT)/power_$(1)/power.txt)
 endef
 
