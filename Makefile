@@ -16,16 +16,18 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/fast.mk
 include tools/lowpower.mk
+include tools/spare.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the
 # flow runs through global placement with its checks; equivalence is proved
 # on the placed netlist; the early sign-off judges constraints and taps on the
 # placed DEF. The RTL of release 1.1 and that of release 1.3 get their bench,
-# coverage and mutants, and the speed grade of release 1.2 and the power
-# recovery of release 1.3 their flows through global placement with the same
-# checks. The benches and the flows run side by side, at eight jobs each,
-# once the patched copies that both read are made.
+# coverage and mutants, and the speed grade of release 1.2, the power
+# recovery of release 1.3 and the spares of release 1.4 their flows through
+# global placement with the same checks. The benches and the flows run side
+# by side, at eight jobs each, once the patched copies that both read are
+# made.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
@@ -39,11 +41,11 @@ ci: ci-trees
 	  echo "ci: benches exit $$benches, flows exit $$flows"; \
 	  test $$benches -eq 0 && test $$flows -eq 0
 
-ci-trees: eco-tree fast-tree lowpower-tree
+ci-trees: eco-tree fast-tree lowpower-tree spare-tree
 
 ci-benches: ci-signoff ci-eco ci-lowpower-bench
 
-ci-flows: ci-flow ci-fast ci-lowpower
+ci-flows: ci-flow ci-fast ci-lowpower ci-spare
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
@@ -56,7 +58,8 @@ ci-flow: build/flow/3_3_place_gp.v
 # The whole sign-off of the routed layout, then the project's own checks on
 # the same database (the equivalence of the routed netlist among them), for
 # release 1.0, then for the change of release 1.1, the speed grade of
-# release 1.2 and the power recovery of release 1.3. Run it from a clean
+# release 1.2, the power recovery of release 1.3 and the spares of release
+# 1.4. Run it from a clean
 # checkout to rebuild every stage.
 # The change of 1.1 gets no utilization or buffer report: it keeps the
 # floorplan of 1.0, and its edit is not one of the flow's stages.
@@ -71,6 +74,7 @@ signoff: build/flow/final.gds
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory fast-signoff
 	$(MAKE) --no-print-directory lowpower-signoff
+	$(MAKE) --no-print-directory spare-signoff
 
 # TIMING RECORDS
 # The worst paths of a sign-off run, and the slack at the block's boundary

@@ -37,6 +37,8 @@ UNIT_RULES = (
     (r"u_ctrl\.", "control"),
     (r"u_core_reset\.", "control"),
 )
+# Spare modules of release 1.4: spares and their tie cells.
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 SHORT = ("free tree", "gated tree", "gates", "clock pins", "registers", "logic", "hold bufs", "other bufs")
 KINDS = ("clock tree, free clock", "clock tree, gated", "clock gates", "clock pins of flops",
          "registers", "combinational logic", "hold buffers", "other buffers")
@@ -124,6 +126,8 @@ def main():
 
     def kind_of(name):
         master = masters[name]
+        if SPARE.match(name):
+            return "spare cells"
         if name in tree:
             return tree[name]
         if master.startswith("ICG"):
@@ -173,7 +177,7 @@ def main():
             if is_macro(master) or master.startswith(("TAP", "FILL", "DECAP")):
                 continue
             kind = kind_of(name)
-            unit = unit_of(name) or "other"
+            unit = "spares" if kind == "spare cells" else unit_of(name) or "other"
             if kind == "registers":
                 if name not in clock_pins[window]:
                     fail(f"flop {name} has no clock-pin figure")
@@ -197,7 +201,7 @@ def main():
     lines = [args.title, "", "Standard-cell power at the typical corner, mW (SRAM macros apart)", ""]
     header = f"{'':36s} {'full':>8s} {'share':>6s} {'idle':>8s} {'quarter':>8s} {'constant':>8s}"
     lines += ["BY KIND", header]
-    for kind in KINDS:
+    for kind in KINDS + (("spare cells",) if "spare cells" in by_kind else ()):
         row = by_kind[kind]
         lines.append(f"{kind:36s} {row['full']:8.3f} {100 * row['full'] / totals['full']:5.1f}% "
                      f"{row['idle']:8.3f} {row['quarter']:8.3f} {constant(row):8.3f}")
@@ -220,6 +224,11 @@ def main():
     with open(args.output, "w") as handle:
         handle.write(text)
     print(text, end="")
+    if "spare cells" in by_kind:
+        spares = by_kind["spare cells"]
+        count = sum(1 for name in masters if SPARE.match(name))
+        print(f"spare cells: {count} with their tie cells, full {1000 * spares['full']:.2f} uW, "
+              f"idle {1000 * spares['idle']:.2f} uW, quarter {1000 * spares['quarter']:.2f} uW")
     print(f"power_breakdown PASS: full {totals['full']:.3f} mW, idle {totals['idle']:.3f} mW, "
           f"quarter {totals['quarter']:.3f} mW")
 
