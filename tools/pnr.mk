@@ -41,7 +41,7 @@ endif
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/egilsay_fm.sdc \
   $(addprefix flow/scripts/,macro_place.tcl pdn.tcl scan_swap.tcl set_rc.tcl write_def.tcl)
-GLOBAL_PLACE_INPUTS := $(FLOW_OUT)/floorplan.sha256 $(wildcard flow/scripts/spare_insert.tcl) \
+GLOBAL_PLACE_INPUTS := $(FLOW_OUT)/floorplan.sha256 \
   $(addprefix flow/scripts/,scan_stitch.tcl scan_common.tcl pins.tcl)
 DETAIL_PLACE_INPUTS := $(FLOW_OUT)/global_place.sha256 flow/scripts/report_timing.tcl
 CHECK_INPUTS := signoff/egilsay_fm.limits.toml \

@@ -30,6 +30,11 @@ $(SPARE_TREE)/Makefile: $(SPARE_OUT)/tree.sha256
 
 spare-tree: $(SPARE_TREE)/Makefile
 
+# The insertion script is a global-placement input where it exists, in the
+# copy alone. It is named here rather than in pnr.mk, whose part before the
+# clock tree every release's floorplan stamp holds.
+GLOBAL_PLACE_INPUTS += $(wildcard flow/scripts/spare_insert.tcl)
+
 # LAYOUT
 spare: $(SPARE_TREE)/Makefile
 	$(SPARE_MAKE) final
