@@ -36,6 +36,25 @@ and its LEF equals that of 1.0. Its models, SDCs and SPEF are its own, as
 for 1.2. The sections below give its figures where they differ, and the
 power-recovery note gives the rest.
 
+Release 1.4 is release 1.3 laid out again with 40 spare modules for
+metal-only changes, with the same function, clocks, pins, outline and supply
+straps. Its views are written and checked by ``make spare-handoff`` into
+``build/spare/handoff``, its LEF equals that of 1.0, and its models, SDCs
+and SPEF are its own. The hand-off adds ``egilsay_fm_spares.txt``, the spare
+list written from the routed database by ``flow/scripts/write_spare_list.tcl``:
+one line for each spare and tie cell, with its instance, kind, cell, Vt,
+lower-left corner in um, orientation and module. The spare-cell note gives
+the mix and how the spares are tied off.
+
+A metal-only change on 1.4 takes spares from that list near the logic that
+it changes. It disconnects the spare's inputs from their tie net, joins them
+and the spare's output to the nets of the fix, and routes those nets again
+on M1 to M7. Cells and their places, base layers, fill and the supply straps
+on M8, V8 and M9 stay as they are. The sign-off command's frozen check, with
+``base_layers`` and the supply layers against the routed 1.4 layout, then
+shows that only metal moved, and the spare check shows which spares were
+taken.
+
 Views
 -----
 

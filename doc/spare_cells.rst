@@ -161,14 +161,25 @@ then fails.
 Sign-off
 --------
 
-A spare flop's clock pin is tied low, so the timer finds 80 register clock
-pins without a clock. The sign-off command's ``constrained`` check wants
-``check_setup`` clean and has no way to name such pins, so it fails on them
-in both modes. That check stays open in the pending list under a 'tool:'
-row. The project's own checks stand in: the design check of every layout
-stage sets apart only the clock pins of spare flops that a tie cell of
-their module drives and still fails on any other unclocked register, and
-the spare check holds every spare off the function.
+A spare flop's clock pin is tied low by a tie cell, so the sign-off command
+takes it as a constant and its ``constrained`` check passes, in the early
+run on the placed DEF and in the whole run. The flow's own timer still lists
+those pins as unclocked register pins. The design check of every layout
+stage therefore sets apart only the clock pins of spare flops that a tie
+cell of their module drives, and still fails on any other unclocked
+register.
+
+Two targets stayed open after three placements of the spares (runs 32, 33
+and 35), and are listed in the pending list under the project's own keys,
+which the spare check and the power check read:
+
+- reach: 40.9 um at the worst cell, against at most 40 um. A few cells of
+  the binner at the top left lie beyond 40 um of twelve kinds, because the
+  modules are spread over the first global placement and the final one
+  moves those cells. Inserting the modules after global placement met the
+  reach (35.8 um) but cost more power than it saved.
+- idle power: 1.164 mW against at most 1.16 mW. The spares draw 0.9 uW;
+  the rest is the free clock tree of the changed placement.
 
 Using the spares
 ----------------

@@ -193,16 +193,16 @@ proc item_key {name} {
 }
 
 set failures {}
-set listed {}
+set listed_misses {}
 set pending [pending_items spares]
 set lines {}
 set details {}
 proc item {name figure bound faults} {
-  global lines failures details listed pending
+  global lines failures details listed_misses pending
   set is_listed [expr {[llength $faults] && [item_key $name] in $pending}]
   lappend lines [format "%-8s %-100s %-34s %s" $name $figure $bound [expr {[llength $faults] == 0 ? "pass" : $is_listed ? "FAIL, pending" : "FAIL"}]]
   if {$is_listed} {
-    lappend listed $name
+    lappend listed_misses $name
   } elseif {[llength $faults]} {
     lappend failures $name
   }
@@ -608,7 +608,7 @@ if {[llength $details]} {
 }
 
 # REPORT
-lappend lines "" [expr {[llength $failures] ? "spares FAIL: [join $failures {, }]" : [llength $listed] ? "spares OPEN: [join $listed {, }] on the pending list" : "spares PASS"}]
+lappend lines "" [expr {[llength $failures] ? "spares FAIL: [join $failures {, }]" : [llength $listed_misses] ? "spares OPEN: [join $listed_misses {, }] on the pending list" : "spares PASS"}]
 set channel [open $::env(REPORT_FILE) w]
 puts $channel "spare check of [file tail $::env(CHECK_DESIGN)] against [file tail $::env(SPARE_NOTE)]"
 puts $channel [join $lines \n]

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 # placement names its cells as setup repair does, so the stage tells them
 # apart.
 set origins {
+  {*            spare_*      "spare cells"}
   {*            sram_clock_* "SRAM clock chains"}
   {*            clkbuf_*     "clock tree"}
   {*            hold*        "hold repair"}
@@ -18,8 +19,8 @@ set origins {
   {*            rebuffer*    "setup repair"}
   {*            remap*       "setup repair"}
 }
-set class_order {synthesis "port buffers" "placement repair" "design repair" "clock tree" "SRAM clock chains" \
-  "setup repair" "hold repair" unclassified}
+set class_order {synthesis "spare cells" "port buffers" "placement repair" "design repair" "clock tree" \
+  "SRAM clock chains" "setup repair" "hold repair" unclassified}
 
 proc is_buffer {master} {
   return [regexp {^(BUF|HB)} $master]
