@@ -218,9 +218,27 @@ def start_timer(folder, top, corner, libraries, sta):
     return process, log, len(names)
 
 
-def timer_faults(log, status):
+def tied_spare_clocks(netlist):
+    # Release 1.4: the clock pin of a spare flop is tied low by a tie cell of
+    # its module, so the timer lists it as unclocked. Only such pins are set
+    # apart, and only where the netlist shows the tie.
+    text = netlist.read_text()
+    ties = {}
+    clocks = {}
+    for cell, name, pins in re.findall(r"^\s*(\w+)\s+(spare_\d+_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^\s()]+)\s*\)", pins))
+        module = re.match(r"spare_(\d+)_", name).group(1)
+        if cell.startswith("TIELO") and "L" in connections:
+            ties[connections["L"]] = module
+        elif re.match(r"spare_\d+_flop_\d+$", name) and "CLK" in connections:
+            clocks[f"{name}/CLK"] = (connections["CLK"], module)
+    return {pin for pin, (net, module) in clocks.items() if ties.get(net) == module}
+
+
+def timer_faults(log, status, tied_clocks=frozenset()):
     # Library warnings are counted only. Any warning after them, every
-    # report of check_setup included, is a fault.
+    # report of check_setup included, is a fault, but for the tied clock
+    # pins of spare flops in the list of unclocked register pins.
     faults = []
     step = None
     library_warnings = 0
@@ -242,6 +260,10 @@ def timer_faults(log, status):
                 if not item.startswith("  "):
                     break
                 listed.append(item.strip())
+            if "unclocked register" in line:
+                listed = [pin for pin in listed if pin not in tied_clocks]
+                if not listed:
+                    continue
             shown = ", ".join(listed[:3]) + (", ..." if len(listed) > 3 else "")
             faults.append(line.strip() + (f" ({shown})" if listed else ""))
         else:
@@ -329,9 +351,12 @@ def main():
         failed = True
 
     # CONSTRAINTS IN A PLAIN TIMER SESSION
+    tied_clocks = tied_spare_clocks(folder / f"{top}.v")
+    if tied_clocks:
+        print(f"  {top}.v: {len(tied_clocks)} spare flops with their clock pins tied low, set apart from the unclocked registers")
     for corner, (process, log, libraries) in timers.items():
         status = process.wait()
-        faults, library_warnings, slack = timer_faults(log, status)
+        faults, library_warnings, slack = timer_faults(log, status, tied_clocks)
         for fault in faults:
             print(f"  {top}_{corner}.sdc: {fault}")
             failed = True
