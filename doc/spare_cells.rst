@@ -131,9 +131,9 @@ Area and power
    * - their tie cells
      - 80 cells, 3.50 um2
    * - modules against routed standard-cell area
-     - TBD
+     - 92.73 um2 of 7,282.86 um2, 1.27% (spares alone 1.23%)
    * - power of spares and tie cells at TT, every window
-     - TBD
+     - 0.87 uW, leakage alone (``make power-breakdown``)
 
 The spares draw leakage only, since nothing switches at their inputs.
 

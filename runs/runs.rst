@@ -6,7 +6,8 @@ at SS and hold at FF, with 5% OCV and 27/8 ps uncertainty. Before the clock
 tree the clocks are ideal, so hold at the SRAM inputs is still open. The
 records beside this table give the paths, the diagnosis and the fix.
 Runs 18 on are at the speed grade's core clock of 800 ps (release 1.2, and
-from run 23 on the power recovery of release 1.3); the runs before them are
+from run 23 on the power recovery of release 1.3, from run 32 on the spare
+cells of release 1.4); the runs before them are
 at 888.9 ps.
 
 .. list-table::
@@ -287,3 +288,38 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280, 7,304, 7,357 and 7,222
+   * - ``32_spare_modules``
+     - release 1.4: 40 spare modules before global placement; whole
+       sign-off, own checks, spare check
+     - +15.2 (flow), +23.3 (sign-off)
+     - 0
+     - +3.3 (flow), +3.5 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,283
+   * - ``33_spares_after_placement``
+     - the same modules inserted after global placement, routed and priced
+     - +27.8 (flow)
+     - 0
+     - +1.8 (flow)
+     - 0
+     - not run
+     - 7,282
+   * - ``34_power_recovery_step``
+     - run 32 with a power-recovery repair at global route, which changed
+       no cell
+     - +15.2 (flow)
+     - 0
+     - +3.3 (flow)
+     - 0
+     - not run
+     - 7,277
+   * - ``35_more_modules``
+     - 44 modules and the reset synchronizer's first stage at its pin,
+       routed and priced
+     - +8.6 (flow)
+     - 0
+     - -0.5 (flow)
+     - 0
+     - not run
+     - 7,299
