@@ -26,7 +26,7 @@ mix from the kinds of change that this design invites.
        group bits
      - NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, an inverter, a 2:1 mux
    * - an equality or parity term added
-     - the keypoint tag compare, the record format
+     - a field compared with a register, such as the distance limit
      - XOR2, XNOR2
    * - a register field or status bit added
      - the host's register block
@@ -52,11 +52,11 @@ Mix
 Every module holds one or two of each kind, so that a fix finds all the
 kinds it needs close together. Flops, NAND2, NOR2 and inverters come in
 pairs, since a new register bit takes a flop and its enable, and most
-changed terms take one gate and one inverter. Every spare is LVT, the Vt of
-all the logic outside the clock tree, so that a fix has the speed of the
-cells it replaces. An SLVT spare would leak about ten times as much for the
-life of the part. Drive strengths are x1 for the gates and x2 for the
-inverter, which serve a few nearby pins, and a BUFx4 serves a longer net.
+changed terms take one gate and one inverter. Every spare is LVT, the Vt
+that synthesis maps the logic to, so that a fix has the speed of the cells
+around it. An SLVT spare would leak more for the life of the part. Drive
+strengths are x1 for the gates and x2 for the inverter, which serve a few
+nearby pins, and a BUFx4 serves a longer net.
 
 .. table:: Spare mix (read by the spare check)
 

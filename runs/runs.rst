@@ -323,3 +323,12 @@ at 888.9 ps.
      - 0
      - not run
      - 7,299
+   * - ``36_release_1_4``
+     - release 1.4 from a clean checkout: 1.0 to 1.4 rebuilt and signed off,
+       own checks, power breakdowns and hand-off of all five
+     - +80.2, +77.9, +29.1, +36.9 and +23.3 (sign-off)
+     - 0
+     - +3.7, +2.5, +5.9, +3.4 and +3.5 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280, 7,304, 7,357, 7,222 and 7,283

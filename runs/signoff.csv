@@ -83,3 +83,25 @@ egilsay_fm-lowpower,setup_slack_ns,0.036912
 egilsay_fm-lowpower,synth_cells,33536
 egilsay_fm-lowpower,timed_endpoints,49841
 egilsay_fm-lowpower,wire_length_um,575426
+egilsay_fm-spare,bench_batch_cycles,3389
+egilsay_fm-spare,bench_full_end_ns,2535.6
+egilsay_fm-spare,bench_full_start_ns,888
+egilsay_fm-spare,bench_idle_end_ns,4488.8
+egilsay_fm-spare,bench_idle_start_ns,2888.8
+egilsay_fm-spare,bench_maxdist_limited_keypoints,230
+egilsay_fm-spare,bench_quarter_end_ns,6934
+egilsay_fm-spare,bench_quarter_start_ns,5308
+egilsay_fm-spare,cell_area_um2,7282.86
+egilsay_fm-spare,cell_power_mw,12.5257
+egilsay_fm-spare,core_area_um2,36937.6
+egilsay_fm-spare,die_area_um2,39214.4
+egilsay_fm-spare,excepted_endpoints,204
+egilsay_fm-spare,exceptions,8
+egilsay_fm-spare,hold_slack_ns,0.003544
+egilsay_fm-spare,max_delays_ns,10.8
+egilsay_fm-spare,period_ns,0.8
+egilsay_fm-spare,power_mw,79.162
+egilsay_fm-spare,setup_slack_ns,0.023256
+egilsay_fm-spare,synth_cells,33536
+egilsay_fm-spare,timed_endpoints,49841
+egilsay_fm-spare,wire_length_um,571668
