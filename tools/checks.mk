@@ -34,9 +34,30 @@ define check_script
 	  exit $$status
 endef
 
+# PENDING LIST
 # A release that names itself in PENDING_NAME lets its checks report the
-# misses that signoff/pending lists under that name as pending.
-PENDING_ARGS = $(if $(PENDING_NAME),PENDING_FILE=$(abspath signoff/pending) PENDING_NAME=$(PENDING_NAME))
+# misses that signoff/pending lists under that name as pending. The project's
+# rows are keyed NAME/CHECK/ITEM, because the sign-off command takes every key
+# with a colon as one of its own checks. The scripts read NAME:CHECK:ITEM, so
+# they get a copy of the release's rows in that form.
+PENDING_LIST = $(if $(PENDING_NAME),$(CHECK_OUT)/pending.txt)
+PENDING_ARGS = $(if $(PENDING_NAME),PENDING_FILE=$(abspath $(PENDING_LIST)) PENDING_NAME=$(PENDING_NAME))
+
+$(CHECK_OUT)/pending.txt: FORCE
+	@test -f signoff/pending || { echo "pending FAIL: no signoff/pending"; exit 1; }
+	@mkdir -p $(@D)
+	@awk -v name='$(PENDING_NAME)' ' \
+	  !match($$0, /^[^ \t]+/) { next } \
+	  { key = substr($$0, 1, RLENGTH); reason = substr($$0, RLENGTH + 1) } \
+	  index(key, name "/") != 1 { next } \
+	  split(key, part, "/") != 3 || part[2] == "" || part[3] == "" || key ~ /:/ { \
+	    printf "pending FAIL: key %s in signoff/pending is not %s/CHECK/ITEM\n", key, name > "/dev/stderr"; \
+	    failed = 1; next } \
+	  { print name ":" part[2] ":" part[3] reason } \
+	  END { exit failed }' signoff/pending > $@.new || { rm -f $@ $@.new; exit 1; }
+	@mv $@.new $@
+
+power power-place spares: $(PENDING_LIST)
 
 # CELL MODELS
 $(CELL_MODELS): $(SYNTH_LIBS)
