@@ -152,13 +152,15 @@ def check_power(path, windows):
             elif section == "Standard cells":
                 totals[window] = row.get("total", "?")
     header, rows = simple_table(sections.get("Limits", ""))
-    results = {row[0]: row[-1] for row in rows}
-    for figure in ("idle / full", "quarter / full", "constant match power M", "flops behind a clock gate"):
-        if results.get(figure) not in ("pass", "fail"):
-            faults.append(f"no result for {figure}")
+    limits = {row[0]: dict(zip(header, row)) for row in rows}
+    for figure in ("idle / full", "quarter / full", "constant match power", "flops behind a clock gate"):
+        row = limits.get(figure, {})
+        if row.get("result") not in ("pass", "fail") or not row.get("value") or not row.get("limit"):
+            faults.append(f"no value, limit and result for {figure}")
     if not faults:
         print(f"  {path.name}: standard cells " + ", ".join(f"{window} {total} mW" for window, total in totals.items())
-              + ", limits " + ", ".join(f"{figure} {result}" for figure, result in results.items()))
+              + ", limits " + ", ".join(f"{figure} {row['value']} ({row['limit']}) {row['result']}"
+                                        for figure, row in limits.items()))
     return faults
 
 

@@ -6,9 +6,14 @@ import textwrap
 from pathlib import Path
 
 WINDOWS = ("full", "idle", "quarter")
-WINDOW_ROW = re.compile(r"^(full|idle|quarter)\s+" + r"\s+".join([r"(-?[0-9.]+)"] * 7) + r"\s+([0-9.]+)%\s*$")
-FIGURE_ROW = re.compile(r"^(idle / full|quarter / full|constant match power)\s+([0-9.]+)(%| mW)\s+"
-                        r"at most ([0-9.]+)(%| mW)\s+(pass|FAIL)\s*$")
+FIGURES = ("idle / full", "quarter / full", "constant match power")
+NUMBER = r"\d+(?:\.\d+)?"
+WINDOW_ROW = re.compile(r"^(full|idle|quarter)\s+" + r"\s+".join([rf"(-?{NUMBER})"] * 7) + rf"\s+({NUMBER})%\s*$")
+FIGURE_ROW = re.compile(rf"^({'|'.join(FIGURES)})\s+({NUMBER})(%| mW)\s+at most ({NUMBER})(%| mW)\s+(pass|FAIL)\s*$")
+# A row of a window or figure by its name alone, so that a row it cannot read
+# fails. "idle / full" is not the idle window, and "quarter / full, goal" is
+# another figure.
+ROW_NAME = re.compile(rf"^({'|'.join(FIGURES + WINDOWS)})(?=\s*$|\s+[^\s/])")
 GATING = re.compile(r"^gating (PASS|FAIL): ([0-9.]+)% of flops behind a clock gate \(at least ([0-9.]+)%\)")
 FLOPS = re.compile(r"^flops (\d+), behind a clock gate (\d+)")
 
@@ -28,20 +33,26 @@ def read_power(path):
     for line in path.read_text().splitlines():
         if line.startswith("stage "):
             stage = line.split(",")[0].split()[1]
-        match = WINDOW_ROW.match(line)
-        if match:
+        row = ROW_NAME.match(line)
+        if not row:
+            continue
+        name = row.group(1)
+        match = (WINDOW_ROW if name in WINDOWS else FIGURE_ROW).match(line)
+        if not match:
+            fail(f"cannot read the '{name}' line of {path}: {line.strip()}")
+        if name in windows or name in figures:
+            fail(f"two '{name}' lines in {path}")
+        if name in WINDOWS:
             internal, switching, leakage, cells, clock_port, total, macros = map(float, match.groups()[1:8])
-            windows[match.group(1)] = dict(internal=internal, switching=switching, leakage=leakage,
-                                           clock_port=clock_port, total=total, macros=macros,
-                                           annotated=float(match.group(9)))
-        match = FIGURE_ROW.match(line)
-        if match:
-            name, value, unit, limit, _, result = match.groups()
+            windows[name] = dict(internal=internal, switching=switching, leakage=leakage, clock_port=clock_port,
+                                 total=total, macros=macros, annotated=float(match.group(9)))
+        else:
+            _, value, unit, limit, _, result = match.groups()
             figures[name] = dict(value=float(value), unit=unit.strip(), limit=float(limit), result=result)
     missing = [window for window in WINDOWS if window not in windows]
     if missing:
         fail(f"no figure for the {', '.join(missing)} window in {path}")
-    for name in ("idle / full", "quarter / full", "constant match power"):
+    for name in FIGURES:
         if name not in figures:
             fail(f"no '{name}' line in {path}")
     return stage, windows, figures
@@ -147,8 +158,7 @@ def main():
     # Limits
     lines += ["Limits", "------", ""]
     rows = []
-    for name, label in (("idle / full", "idle / full"), ("quarter / full", "quarter / full"),
-                        ("constant match power", "constant match power M")):
+    for name in FIGURES:
         figure, limit = figures[name], limits[name]
         if figure["unit"] == "%":
             value, margin = f"{figure['value']:.1f}%", f"{limit - figure['value']:.1f} points"
@@ -156,7 +166,7 @@ def main():
         else:
             value, margin = f"{figure['value']:.3f} mW", f"{limit - figure['value']:.3f} mW"
             limit = f"at most {limit:g} mW"
-        rows.append([label, value, limit, margin, figure["result"].lower()])
+        rows.append([name, value, limit, margin, figure["result"].lower()])
     rows.append(["flops behind a clock gate", f"{gating['share']:.1f}%", f"at least {gating['limit']:g}%",
                  f"{gating['share'] - gating['limit']:.1f} points", gating["result"]])
     lines += table(["figure", "value", "limit", "margin", "result"], rows)
