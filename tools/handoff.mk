@@ -62,3 +62,30 @@ define view_session
 	  VIEW_LIB_LIST=$(HANDOFF_ABS)/work/libs_$(1).txt \
 	  > /dev/null || { tail -n 30 $(HANDOFF_OUT)/work/views_$(1).log; exit 1; }
 endef
+
+# BROKEN POWER REPORT
+# The power summary is written again from the hand-off's power report, then
+# from a copy with a decimal comma in the constant match power, on which it
+# must stop with that line named.
+POWER_FAULT_REPORT := $(CHECK_OUT)/power_6_final/power.txt
+POWER_FAULT_OUT    := $(CHECK_OUT)/handoff_power_fault
+POWER_FAULT_INPUTS := $(CHECK_OUT)/gating.txt $(HANDOFF_OUT)/egilsay_fm.v --limits flow/scripts/power_windows.tcl
+
+.PHONY: handoff-power-fault
+handoff-power-fault:
+	@for input in $(POWER_FAULT_REPORT) $(CHECK_OUT)/gating.txt $(HANDOFF_OUT)/egilsay_fm.v; do test -f $$input || \
+	  { echo "handoff_power_fault FAIL: no $$input, the hand-off has not run"; exit 1; }; done
+	@rm -rf $(POWER_FAULT_OUT)
+	@mkdir -p $(POWER_FAULT_OUT)
+	@python3 scripts/handoff_power.py $(POWER_FAULT_REPORT) $(POWER_FAULT_INPUTS) -o $(POWER_FAULT_OUT)/intact.rst \
+	  > $(POWER_FAULT_OUT)/intact.log 2>&1 || { cat $(POWER_FAULT_OUT)/intact.log; \
+	  echo "handoff_power_fault FAIL: the summary does not read the intact report"; exit 1; }
+	@sed -E 's/^(constant match power +[0-9]+)\.([0-9]+)/\1,\2/' $(POWER_FAULT_REPORT) > $(POWER_FAULT_OUT)/power.txt
+	@if cmp -s $(POWER_FAULT_REPORT) $(POWER_FAULT_OUT)/power.txt; then \
+	  echo "handoff_power_fault FAIL: no constant match power line to break in $(POWER_FAULT_REPORT)"; exit 1; fi
+	@grep '^constant match power ' $(POWER_FAULT_OUT)/power.txt
+	@python3 scripts/handoff_power.py $(POWER_FAULT_OUT)/power.txt $(POWER_FAULT_INPUTS) -o $(POWER_FAULT_OUT)/broken.rst \
+	  > $(POWER_FAULT_OUT)/broken.log 2>&1; status=$$?; cat $(POWER_FAULT_OUT)/broken.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^handoff_power FAIL: cannot read the 'constant match power' line" $(POWER_FAULT_OUT)/broken.log; then \
+	    echo "handoff_power_fault FAIL: the summary did not stop on the broken constant match power line"; exit 1; fi
+	@echo "handoff_power_fault PASS: the summary stopped on the broken line"
