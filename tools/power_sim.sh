@@ -15,7 +15,7 @@ period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cl
 start=$(date +%s)
 status=0
 poppy sim -f "$out/sim.f" --top egilsay_fm_tb --timescale 1ns/1ps -nospecify --threads 4 \
-  -vcd "$out/workload.vcd" +test=workload +period_ns="$period_ns" > "$out/sim.log" 2>&1 || status=$?
+  -vcd "$out/workload.vcd" +test=workload ${POWER_PLUSARGS:-} +period_ns="$period_ns" > "$out/sim.log" 2>&1 || status=$?
 if [ "$status" -ne 0 ] || ! grep -qx 'BENCH PASS' "$out/sim.log"; then
   tail -n 20 "$out/sim.log"
   echo "power_sim FAIL: the workload run on $(basename "$netlist") did not pass (exit $status)"

@@ -45,20 +45,24 @@ spare: $(SPARE_TREE)/Makefile
 # cells, places and orientations against the list written when they were
 # inserted. spare-fault plants a spare input on a function net in a copy of
 # the database and passes only if the check then fails.
-SPARE_DESIGN ?= $(FLOW_OUT)/6_final.odb
-SPARE_START  := $(CHECK_OUT)/spares_3_3_place_gp.txt
+SPARE_DESIGN    ?= $(FLOW_OUT)/6_final.odb
+SPARE_START     ?= $(CHECK_OUT)/spares_3_3_place_gp.txt
+SPARE_LIST_STEP ?= spare-list
+SPARE_USED      ?=
+SPARE_USED_ARGS  = $(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED)))
 
 spare-list:
 	@test -f $(FLOW_OUT)/3_3_place_gp.odb || { echo "spare_list FAIL: no database $(FLOW_OUT)/3_3_place_gp.odb"; exit 1; }
 	$(call check_script,write_spare_list.tcl,CHECK_DESIGN=$(FLOW_ABS)/3_3_place_gp.odb LIST_FILE=$(abspath $(SPARE_START)),spare_list_3_3,)
 
-spares: spare-list
+spares: $(SPARE_LIST_STEP)
 	$(call check_script,check_spares.tcl,CHECK_DESIGN=$(abspath $(SPARE_DESIGN)) SPARE_NOTE=$(abspath doc/spare_cells.rst) \
-	  SPARE_START=$(abspath $(SPARE_START)) $(PENDING_ARGS) REPORT_FILE=$(CHECK_ABS)/spares.txt,spares,$(CHECK_OUT)/spares.txt)
+	  SPARE_START=$(abspath $(SPARE_START)) $(SPARE_USED_ARGS) $(PENDING_ARGS) REPORT_FILE=$(CHECK_ABS)/spares.txt,spares,$(CHECK_OUT)/spares.txt)
 
-spare-fault: spare-list
+spare-fault: $(SPARE_LIST_STEP)
 	@mkdir -p $(CHECK_OUT)/spare_fault
-	$(call check_script,spare_fault.tcl,CHECK_DESIGN=$(abspath $(SPARE_DESIGN)) FAULT_DESIGN=$(CHECK_ABS)/spare_fault/fault.odb,spare_fault_plant,)
+	$(call check_script,spare_fault.tcl,CHECK_DESIGN=$(abspath $(SPARE_DESIGN)) FAULT_DESIGN=$(CHECK_ABS)/spare_fault/fault.odb \
+	  $(SPARE_USED_ARGS),spare_fault_plant,)
 	@if $(MAKE) --no-print-directory spares SPARE_DESIGN=$(CHECK_OUT)/spare_fault/fault.odb CHECK_OUT=$(CHECK_OUT)/spare_fault \
 	  SPARE_START=$(SPARE_START) > $(CHECK_OUT)/spare_fault/check.log 2>&1; then \
 	  cat $(CHECK_OUT)/spare_fault/check.log; echo "spare_fault FAIL: the spare check passed a spare input on a function net"; exit 1; fi
@@ -96,7 +100,8 @@ spare-handoff: spare | $(HANDOFF_OUT)/handoff.pass
 
 .PHONY: spare-handoff-list
 spare-handoff-list:
-	$(call check_script,write_spare_list.tcl,CHECK_DESIGN=$(FLOW_ABS)/6_final.odb LIST_FILE=$(HANDOFF_ABS)/egilsay_fm_spares.txt,spare_list_final,)
+	$(call check_script,write_spare_list.tcl,CHECK_DESIGN=$(FLOW_ABS)/6_final.odb LIST_FILE=$(HANDOFF_ABS)/egilsay_fm_spares.txt \
+	  $(SPARE_USED_ARGS),spare_list_final,)
 	@test -s $(HANDOFF_OUT)/egilsay_fm_spares.txt || { echo "spare list FAIL: not written"; exit 1; }
 	@echo "spare list: $$(grep -vc '^#' $(HANDOFF_OUT)/egilsay_fm_spares.txt) cells in $(HANDOFF_OUT)/egilsay_fm_spares.txt"
 
