@@ -17,6 +17,7 @@ include tools/eco.mk
 include tools/fast.mk
 include tools/lowpower.mk
 include tools/spare.mk
+include tools/metal.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the
@@ -25,9 +26,11 @@ include tools/spare.mk
 # placed DEF. The RTL of release 1.1 and that of release 1.3 get their bench,
 # coverage and mutants, and the speed grade of release 1.2, the power
 # recovery of release 1.3 and the spares of release 1.4 their flows through
-# global placement with the same checks. The benches and the flows run side
-# by side, at eight jobs each, once the patched copies that both read are
-# made.
+# global placement with the same checks. The RTL of release 1.5 gets its
+# bench, coverage and mutants too; its layout is a change in metal on the
+# routed 1.4 database, which CI does not build. The benches and the flows run
+# side by side, at eight jobs each, once the patched copies that both read
+# are made.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
@@ -41,9 +44,9 @@ ci: ci-trees
 	  echo "ci: benches exit $$benches, flows exit $$flows"; \
 	  test $$benches -eq 0 && test $$flows -eq 0
 
-ci-trees: eco-tree fast-tree lowpower-tree spare-tree
+ci-trees: eco-tree fast-tree lowpower-tree spare-tree metal-tree
 
-ci-benches: ci-signoff ci-eco ci-lowpower-bench
+ci-benches: ci-signoff ci-eco ci-lowpower-bench ci-metal-bench
 
 ci-flows: ci-flow ci-fast ci-lowpower ci-spare
 
@@ -55,26 +58,30 @@ ci-flow: build/flow/3_3_place_gp.v
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_place_gp.def --out build/signoff/early
 
 # SIGN-OFF
-# The whole sign-off of the routed layout, then the project's own checks on
-# the same database (the equivalence of the routed netlist among them), for
-# release 1.0, then for the change of release 1.1, the speed grade of
-# release 1.2, the power recovery of release 1.3 and the spares of release
-# 1.4. Run it from a clean
-# checkout to rebuild every stage.
+# The whole sign-off of each release's routed layout, then the project's own
+# checks on the same database (the equivalence of the routed netlist among
+# them): release 1.0, the change of 1.1, the speed grade of 1.2, the power
+# recovery of 1.3, the spares of 1.4 and the change in metal of 1.5. Run it
+# from a clean checkout to rebuild every stage. The releases' sign-offs are
+# independent, so two run side by side, each at eight jobs, and the layouts
+# that they share are built once. Each layout keeps its pinned thread count,
+# so the results do not depend on what runs beside it.
 # The change of 1.1 gets no utilization or buffer report: it keeps the
 # floorplan of 1.0, and its edit is not one of the flow's stages.
-.PHONY: signoff
-signoff: build/flow/final.gds
+SIGNOFF_LANES ?= 2
+
+.PHONY: signoff base-signoff
+signoff:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) --output-sync=recurse \
+	  base-signoff eco-signoff fast-signoff lowpower-signoff spare-signoff metal-signoff
+
+base-signoff: build/flow/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eq EQ_NETLIST=build/flow/final.v EQ_NAME=final
 	$(MAKE) --no-print-directory power POWER_STAGE=6_final
 	$(MAKE) --no-print-directory gating vt-share CHECK_DESIGN=build/flow/6_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory utilization reset-x buffers
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory fast-signoff
-	$(MAKE) --no-print-directory lowpower-signoff
-	$(MAKE) --no-print-directory spare-signoff
 
 # TIMING RECORDS
 # The worst paths of a sign-off run, and the slack at the block's boundary

@@ -114,6 +114,34 @@ read_db $::env(CHECK_DESIGN)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# USED SPARES
+# A change made in metal lists the spares that it took: cell of the change,
+# spare, cell, x and y in um, and the net on each pin. Those are judged apart,
+# and the walks of the chains item stop at them.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    error "check_spares: cannot read the list of used spares $::env(SPARE_USED)"
+  }
+  set channel [open $::env(SPARE_USED)]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 5 || ![string match spare_* [lindex $fields 1]]} {
+      error "check_spares: cannot parse line $number of $::env(SPARE_USED): '$line'"
+    }
+    dict set used [lindex $fields 1] [lindex $fields 0]
+  }
+  close $channel
+  if {[dict size $used] == 0} {
+    error "check_spares: $::env(SPARE_USED) lists no spare"
+  }
+}
+
 # CELLS
 # A spare module is its spares and its own tie cells. Fillers, taps and
 # decaps are no standard cells of the area, and neither they nor the modules
@@ -330,6 +358,9 @@ foreach kind [dict keys $kinds] {
   }
   set centres {}
   foreach entry [expr {[dict exists $found $kind] ? [dict get $found $kind] : {}}] {
+    if {[dict exists $used [[lindex $entry 0] getName]]} {
+      continue
+    }
     set box [[lindex $entry 0] getBBox]
     lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
   }
@@ -345,8 +376,8 @@ foreach kind [dict keys $kinds] {
   }
   set worst_all [expr {max($worst_all, $worst / $dbu)}]
 }
-item reach [format "%d cells of the function, farthest %.1f um from the nearest spare of a kind, kinds beyond %d" \
-    [expr {[llength $function_cells] / 3}] $worst_all [llength $reach_faults]] \
+item reach [format "%d cells of the function, farthest %.1f um from the nearest %sspare of a kind, kinds beyond %d" \
+    [expr {[llength $function_cells] / 3}] $worst_all [expr {[dict size $used] ? "unused " : ""}] [llength $reach_faults]] \
   [format "at most %.0f um, centres, Manhattan" $reach_max_um] $reach_faults
 
 # TIES
@@ -373,11 +404,23 @@ set tie_faults {}
 set tie_nets [dict create]
 set spare_inputs 0
 set worst_tie 0.0
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst $spares {
+  set is_used [dict exists $used [$inst getName]]
   foreach iterm [signal_pins $inst INPUT] {
-    incr spare_inputs
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
+    if {$is_used && $net ne "NULL" && ![is_tie_net $net]} {
+      continue
+    }
+    incr spare_inputs
     if {$net eq "NULL"} {
       lappend tie_faults "$pin open"
       continue
@@ -451,6 +494,9 @@ item ties [format "%d spare inputs on %d nets of %d tie cells, farthest load %.1
 set outputs 0
 set driven {}
 foreach inst $spares {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach iterm [signal_pins $inst {OUTPUT INOUT}] {
     incr outputs
     if {[$iterm getNet] ne "NULL"} {
@@ -458,7 +504,7 @@ foreach inst $spares {
     }
   }
 }
-item outputs "$outputs spare outputs, on a net [llength $driven]" "none on a net" $driven
+item outputs "$outputs [expr {[dict size $used] ? "unused " : ""}]spare outputs, on a net [llength $driven]" "none on a net" $driven
 
 # CHAINS
 # From each pin of a spare flop the walk goes through the cells of the
@@ -466,6 +512,7 @@ item outputs "$outputs spare outputs, on a net [llength $driven]" "none on a net
 # at the first port or cell of the function.
 set flops {}
 set scan_flops {}
+set used_flops 0
 foreach inst $spares {
   set cell [[$inst getMaster] getName]
   if {[string match SDF* $cell]} {
@@ -477,8 +524,11 @@ foreach inst $spares {
       set clocked 1
     }
   }
-  if {$clocked} {
+  if {$clocked && ![dict exists $used [$inst getName]]} {
     lappend flops $inst
+  }
+  if {$clocked && [dict exists $used [$inst getName]]} {
+    incr used_flops
   }
 }
 set noted_flops 0
@@ -509,6 +559,9 @@ foreach flop $flops {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
       if {![info exists module_of([$inst getName])]} {
         lappend contacts "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
         continue
@@ -526,11 +579,62 @@ foreach flop $flops {
     lappend chain_faults "[$flop getName] reaches [some $contacts]"
   }
 }
-if {[llength $flops] < $noted_flops} {
+if {[llength $flops] + $used_flops < $noted_flops} {
   lappend chain_faults "[llength $flops] spare flops found, the note has $noted_flops"
 }
-item chains "[llength $flops] spare flops, scan flops [llength $scan_flops], reaching a port or the function [llength $reaching]" \
+item chains "[llength $flops] [expr {$used_flops ? "unused " : ""}]spare flops, scan flops [llength $scan_flops], reaching a port or the function [llength $reaching]" \
   "no scan flop, none reaches out" [concat $scan_flops $chain_faults]
+
+# USED
+# Each listed spare must exist and be a spare, reach the function through
+# its output and through at least one input, and every spare that does so
+# must be listed.
+if {[dict size $used]} {
+  set used_faults {}
+  set used_lines {}
+  foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![info exists module_of($name)] || $inst in $ties} {
+      lappend used_faults "$name is listed as used but is no spare"
+      continue
+    }
+    set joined {}
+    set function_inputs 0
+    set output_net ""
+    foreach iterm [signal_pins $inst {INPUT OUTPUT INOUT}] {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+      lappend joined "[[$iterm getMTerm] getName]=$net_name"
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && ![is_tie_net $net]} {
+        incr function_inputs
+      }
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        set output_net $net
+      }
+    }
+    if {$output_net eq "NULL" || $output_net eq ""} {
+      lappend used_faults "$name has its output open"
+    }
+    if {$function_inputs == 0} {
+      lappend used_faults "$name has every input tied"
+    }
+    set box [$inst getBBox]
+    lappend used_lines [format "%-20s %-18s %-8s %8.3f %8.3f  %s" $name [dict get $used $name] \
+      [lindex [regexp -inline {^spare_[0-9]+_([a-z0-9]+)_} $name] 1] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [join $joined " "]]
+  }
+  foreach inst $spares {
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    foreach iterm [signal_pins $inst {OUTPUT INOUT}] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend used_faults "[$inst getName] drives [[$iterm getNet] getName] but is not listed as used"
+      }
+    }
+  }
+  item used "[dict size $used] spares of [file tail $::env(SPARE_USED)], faults [llength $used_faults]" \
+    "listed, joined in and out" $used_faults
+}
 
 # FIXED
 set loose {}
@@ -600,6 +704,10 @@ foreach kind [dict keys $kinds] {
   set reach_text [expr {[dict exists $kinds $kind reach] ? [format "%10.1f  %s" {*}[dict get $kinds $kind reach]] : [format "%10s" -]}]
   lappend lines [format "%-8s %-22s %10d %6d %6d %s" $kind [dict get $kinds $kind cell] [dict get $kinds $kind per_module] \
     [dict get $kinds $kind total] [dict get $kinds $kind found] $reach_text]
+}
+
+if {[dict size $used]} {
+  lappend lines "" [format "%-20s %-18s %-8s %8s %8s  %s" "used spare" "cell of the change" kind "x um" "y um" "pin=net"] {*}$used_lines
 }
 
 # FAULTS

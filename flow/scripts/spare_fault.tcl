@@ -13,6 +13,25 @@ set block [ord::get_db_block]
 # The default is a flop input, so that the fault reaches a spare flop as well
 # as a tie net.
 set pin_name [expr {[info exists ::env(FAULT_PIN)] && $::env(FAULT_PIN) ne "" ? $::env(FAULT_PIN) : "spare_05_flop_0/D"}]
+
+# After a metal change the default flop may be in use. The fault then goes
+# to the first unused spare flop by name.
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set channel [open $::env(SPARE_USED)]
+  set used [lmap line [split [read $channel] \n] {
+    expr {[regexp {^\S+\s+(spare_\S+)} $line -> name] ? $name : [continue]}
+  }]
+  close $channel
+  if {[lindex [split $pin_name /] 0] in $used} {
+    set flops [lsort [lmap inst [$block getInsts] {
+      expr {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]] && [$inst getName] ni $used ? [$inst getName] : [continue]}
+    }]]
+    if {![llength $flops]} {
+      error "spare_fault: no unused spare flop is left"
+    }
+    set pin_name "[lindex $flops 0]/D"
+  }
+}
 if {![regexp {^(spare_[^/]+)/([^/]+)$} $pin_name -> spare_name term_name]} {
   error "spare_fault: $pin_name is no pin of a spare"
 }
