@@ -66,9 +66,11 @@ $(CELL_MODELS): $(SYNTH_LIBS)
 	  -o $@ > $(CHECK_OUT)/cells.log 2>&1 || { cat $(CHECK_OUT)/cells.log; rm -f $@; exit 1; }
 
 # POWER WINDOWS
-# POWER_PLUSARGS adds to the workload run of the bench, and POWER_NO_GOALS=1
-# leaves a release's goals out, for a figure that has none.
+# POWER_PLUSARGS adds to the workload run of the bench, POWER_CONFIRM names a
+# line that the run must then print, and POWER_NO_GOALS=1 leaves a release's
+# goals out, for a figure that has none.
 POWER_PLUSARGS  ?=
+POWER_CONFIRM   ?=
 POWER_NO_GOALS  ?=
 POWER_GOAL_ARGS  = $(if $(POWER_NO_GOALS),POWER_NO_GOALS=$(POWER_NO_GOALS))
 
@@ -80,7 +82,7 @@ define power_windows
 	@rm -rf $(CHECK_OUT)/power_$(1)
 	@mkdir -p $(CHECK_OUT)/power_$(1)
 	$(call check_script,write_netlist.tcl,ODB_FILE=$(FLOW_ABS)/$(1).odb NETLIST_FILE=$(CHECK_ABS)/power_$(1)/netlist.v,power_$(1)_netlist,)
-	POWER_PLUSARGS='$(POWER_PLUSARGS)' tools/power_sim.sh $(CHECK_OUT)/power_$(1) $(CHECK_OUT)/power_$(1)/netlist.v $(CELL_MODELS) $(BENCH_FILES)
+	POWER_PLUSARGS='$(POWER_PLUSARGS)' POWER_CONFIRM='$(POWER_CONFIRM)' tools/power_sim.sh $(CHECK_OUT)/power_$(1) $(CHECK_OUT)/power_$(1)/netlist.v $(CELL_MODELS) $(BENCH_FILES)
 	python3 scripts/vcd_windows.py $(CHECK_OUT)/power_$(1)/workload.vcd $(CHECK_OUT)/power_$(1)/sim.log \
 	  --out $(CHECK_OUT)/power_$(1)/
 	$(call check_script,power_windows.tcl,POWER_STAGE=$(1) SAIF_DIR=$(CHECK_ABS)/power_$(1) $(PENDING_ARGS) $(POWER_GOAL_ARGS) \

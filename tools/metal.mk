@@ -94,13 +94,17 @@ $(METAL_FLOW)/5_route.odb: $(METAL_FLOW)/metal.sha256
 
 # FINAL
 # Extraction, netlist and GDS as for the release. The fill stage copies the
-# database, since the flow adds no metal fill.
+# database, since the flow adds no metal fill. The nets whose wires differ
+# from 1.4's are listed from the two DEFs, since the detailed router may move
+# a released wire beside a new one to clear a spacing fault.
 $(METAL_FLOW)/final.gds: $(METAL_FLOW)/5_route.odb
 	rm -f $(METAL_FLOW)/6_* $(METAL_FLOW)/final.*
 	$(METAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(METAL_ORFS) do-gds
 	cp $(METAL_FLOW)/6_final.def $(METAL_FLOW)/final.def
 	cp $(METAL_FLOW)/6_final.v $(METAL_FLOW)/final.v
+	python3 scripts/metal_wires.py $(METAL_START)/6_final.def $(METAL_FLOW)/6_final.def $(METAL_FLOW)/reports/metal_nets.txt \
+	  $(METAL_FLOW)/reports/metal_rerouted.txt
 	$(call metal_script,check_design.tcl,CHECK_STAGE=6_final CHECK_LEGAL=1 \
 	  REPORT_FILE=$(METAL_ABS)/reports/6_final_design_checks.txt,6_final_check_design)
 	@cat $(METAL_FLOW)/reports/6_final_design_checks.txt
@@ -136,12 +140,14 @@ metal-signoff: metal $(METAL_FLOW)/stages/ladder.txt
 	cd $(METAL_TREE) && signoff run $(METAL_CONFIG) -j 8 $(METAL_SIGNOFF_ARGS)
 	$(METAL_MAKE) eq EQ_NETLIST=build/flow/final.v EQ_NAME=final EQ_STAGES=$(METAL_ABS)/stages
 	$(METAL_MAKE) power POWER_STAGE=6_final
-	$(METAL_MAKE) power POWER_STAGE=6_final CHECK_OUT=build/checks/orient_off POWER_PLUSARGS=+orient_off=1 POWER_NO_GOALS=1
+	$(METAL_MAKE) power POWER_STAGE=6_final CHECK_OUT=build/checks/orient_off POWER_PLUSARGS=+orient_off=1 \
+	  POWER_CONFIRM='FIGURE orient_off 1' POWER_NO_GOALS=1
 	$(METAL_MAKE) gating vt-share CHECK_DESIGN=build/flow/6_final.odb
 	$(METAL_MAKE) scan-shift SCAN_STAGE=6_final SCAN_CHAINS=build/base/reports/scan_chains.tsv
 	$(METAL_MAKE) reset-x
 	$(METAL_MAKE) spares $(METAL_SPARES)
 	$(METAL_MAKE) spare-fault $(METAL_SPARES)
+	$(METAL_MAKE) spare-used-fault $(METAL_SPARES)
 	$(METAL_MAKE) power-breakdown POWER_STAGE=6_final
 
 metal-spares:
@@ -162,7 +168,7 @@ metal-handoff: metal | $(HANDOFF_OUT)/handoff.pass
 metal-picture: doc/layout_1_5.png
 
 doc/layout_1_5.png: $(METAL_FLOW)/final.def
-	METAL_USED=$(METAL_ABS)/reports/metal_used.txt METAL_CHANGED=$(METAL_ABS)/reports/metal_nets.txt \
+	METAL_USED=$(METAL_ABS)/reports/metal_used.txt METAL_CHANGED=$(METAL_ABS)/reports/metal_rerouted.txt \
 	  $(METAL_MAKE) layout-picture
 	cp $(METAL_TREE)/doc/layout.png $@
 

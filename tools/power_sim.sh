@@ -21,5 +21,10 @@ if [ "$status" -ne 0 ] || ! grep -qx 'BENCH PASS' "$out/sim.log"; then
   echo "power_sim FAIL: the workload run on $(basename "$netlist") did not pass (exit $status)"
   exit 1
 fi
+# A run with added plusargs names the line that shows they took.
+if [ -n "${POWER_CONFIRM:-}" ] && ! grep -qx "$POWER_CONFIRM" "$out/sim.log"; then
+  echo "power_sim FAIL: the workload run on $(basename "$netlist") did not print '$POWER_CONFIRM'"
+  exit 1
+fi
 grep -E '^FIGURE' "$out/sim.log"
 echo "workload run on $(basename "$netlist") passed in $(( $(date +%s) - start )) s"

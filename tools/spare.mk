@@ -118,3 +118,20 @@ doc/layout_1_4.png: $(SPARE_OUT)/flow/final.def
 # its DEF. Its RTL is that of 1.3, whose bench CI runs already.
 ci-spare: $(SPARE_TREE)/Makefile
 	$(SPARE_MAKE) ci-flow SIGNOFF_CONFIG=$(SPARE_CONFIG)
+
+# USED SPARES LEFT OFF THE LIST
+# After a metal change, the spare check runs again with the first used spare
+# dropped from a copy of the list, and passes only if its used item then
+# fails on that spare.
+.PHONY: spare-used-fault
+spare-used-fault: $(SPARE_LIST_STEP)
+	@test -n "$(SPARE_USED)" || { echo "spare_used_fault FAIL: no list of used spares given"; exit 1; }
+	@mkdir -p $(CHECK_OUT)/spare_used_fault
+	@awk '!/^#/ && NF && !dropped { dropped = 1; print "dropped " $$2 > "/dev/stderr"; next } { print }' $(SPARE_USED) \
+	  > $(CHECK_OUT)/spare_used_fault/used.txt
+	@if $(MAKE) --no-print-directory spares SPARE_USED=$(CHECK_OUT)/spare_used_fault/used.txt CHECK_OUT=$(CHECK_OUT)/spare_used_fault \
+	  > $(CHECK_OUT)/spare_used_fault/check.log 2>&1; then \
+	  cat $(CHECK_OUT)/spare_used_fault/check.log; echo "spare_used_fault FAIL: the spare check passed a used spare left off the list"; exit 1; fi
+	@grep -E '^used .* FAIL$$' $(CHECK_OUT)/spare_used_fault/check.log || \
+	  { cat $(CHECK_OUT)/spare_used_fault/check.log; echo "spare_used_fault FAIL: the used item did not fail"; exit 1; }
+	@echo "spare_used_fault PASS: the spare check failed on a used spare left off the list"
