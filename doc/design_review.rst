@@ -7,8 +7,13 @@ concrete failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan found the cases marked R2. The cases marked R3
 come from a reviewer of release 1.3's clock-power changes, who read their
 plan with the first version of the RTL change, before any layout of it was
-signed off, and ran release 1.2 and that RTL side by side. The last column
-names the test or run that covers each one.
+signed off, and ran release 1.2 and that RTL side by side. The cases marked
+R5 come from a reviewer of release 1.5, who read its requirement, the 1.5
+text of the interface note and the specification, the RTL change and the
+plan of the change in metal with the first layout made from it, and checked
+that layout by simulation of the routed netlist, timing and a comparison of
+the DEFs with those of 1.4. The last column names the test or run that
+covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +187,81 @@ names the test or run that covers each one.
      - The specification of release 1.3 describes the tile gate and the
        skipped loads; such survivors are listed with the others.
      - the release record's mutant list
+   * - R5-1
+     - The full-load figure with the switch set was to come from the
+       workload run with ``+orient_off=1``, which the 1.5 bench refused and
+       the 1.4 bench would have ignored, so the figure would have been that
+       of the switch at 0.
+     - high
+     - The bench takes ``+orient_off=1`` on ``+test=workload`` alone and
+       prints ``FIGURE orient_off 1``; the power script fails when a run
+       with added plusargs does not print the line that it names.
+     - ``make metal-signoff``, the power check with the switch set
+   * - R5-2
+     - The net finder proves each lane's ``operand_valid`` but not the
+       lane's ``pending`` output, which also reads the accept term and
+       reaches the tile's ``unit_enable``. A netlist whose ``pending`` reads
+       the orientation verdict before the masked net would pass every proof
+       of the script.
+     - medium
+     - The finder lists the registers that the new nets reach beyond those
+       it proves (the four ``unit_enable``), and the note says that the
+       equivalence check of the routed netlist covers them.
+     - the equivalence check of the routed 1.5 netlist against the 1.5 RTL
+       (``make metal-signoff``)
+   * - R5-3
+     - A first equivalence run of the changed netlist ended without an
+       answer: the new registers sit in spare flops whose names tell the
+       search nothing.
+     - medium
+     - The synthesis stages of the 1.5 RTL go to the search with their
+       register ladder pointed at the two spare flops
+       (``scripts/metal_hints.py``); the search believes no hint.
+     - the equivalence check of the routed 1.5 netlist (``make
+       metal-signoff``)
+   * - R5-4
+     - The detailed router moved the wires of two released nets beside the
+       new ones, so the count of rerouted nets from the script's own list
+       was short by two.
+     - medium
+     - The nets whose wires differ from 1.4's are listed from the two DEFs
+       after the route (``scripts/metal_wires.py``), and the record gives
+       the sign-off command's ``nets_rerouted`` with the two named.
+     - ``make metal``; the frozen check of the sign-off
+   * - R5-5
+     - A write to ``CTRL`` sets both bits: driver code that writes 0x2 to
+       set the switch also clears ``ENABLE``, and code of the earlier
+       releases that wrote 1 in bit 1 now turns the orientation test off. A
+       read returns the register, not the running batch's sample.
+     - medium
+     - The interface note and the integration notes say so.
+     - ``+test=orient`` (read-back of both bits, a write in mid-batch that
+       takes effect at the next batch)
+   * - R5-6
+     - Cells of one chain were mapped to spares far apart (a NAND2 75 um
+       from the OAI22 it drives), since the first round placed each cell
+       by the released nets alone.
+     - low
+     - After the first mapping, each cell in turn takes the free spare
+       nearest the mean of all its neighbours, new cells included, for up
+       to three rounds.
+     - ``make metal``, the mapping in ``reports/metal.txt``
+   * - R5-7
+     - The list of used spares gave centres while the spare list and the
+       spare check give lower-left corners.
+     - low
+     - Every list gives lower-left corners.
+     - the spare check and the spare list of the 1.5 hand-off
+   * - R5-8
+     - The spare check's new item for used spares had no planted fault.
+     - low
+     - ``make spare-used-fault`` drops the first used spare from a copy of
+       the list and passes only if the check's used item then fails.
+     - ``make metal-signoff``
+   * - R5-9
+     - The two new flops are not scan flops, and the cells of the change
+       cannot be controlled or observed by scan.
+     - low
+     - The test notes and the metal-change note say so; the bench covers
+       the switch.
+     - ``+test=orient``; the scan shift through the 16 chains of 1.4

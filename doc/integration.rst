@@ -55,6 +55,19 @@ on M8, V8 and M9 stay as they are. The sign-off command's frozen check, with
 shows that only metal moved, and the spare check shows which spares were
 taken.
 
+Release 1.5 is such a change on the routed 1.4 database: the orientation
+switch ``CTRL.ORIENT_OFF`` (bit [1], reset 0), wired from 19 spares and
+routed on M2 to M7, with no cell added, moved or resized. Its views are
+written and checked by ``make metal-handoff`` into ``build/metal/handoff``,
+its LEF equals that of 1.0, and its models, SDCs and SPEF are its own. Its
+spare list ends each line with ``used:`` and the cell of the change for a
+spare that the change took, or ``free``, and the free spares remain for a
+later change. The switch changes no port, pin, record format, latency or
+throughput. A write to ``CTRL`` sets both bits, so driver code written for
+the earlier releases must write bit 1 as 0 to keep the orientation test, and
+code that turns the test off while batches run writes 0x3 rather than 0x2.
+The metal-change note gives the logic, the spares used and the figures.
+
 Views
 -----
 

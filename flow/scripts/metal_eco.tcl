@@ -173,6 +173,57 @@ while {[llength $waiting]} {
   set waiting $next
 }
 
+# A second look, with every cell of the change placed: each cell in turn
+# gives its spare back and takes the free one nearest to the mean of all its
+# neighbours, released and new, so that a chain of new cells draws together.
+# Three rounds, in the order of the description, keep it repeatable.
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+set settled [dict keys $mapped]
+for {set round 0} {$round < 3} {incr round} {
+  set changes 0
+  foreach name [dict keys $cell_master] {
+    set master [dict get $cell_master $name]
+    set own [dict get $mapped $name]
+    set settled [lsearch -all -inline -not -exact [dict keys $mapped] $name]
+    lassign [mean_point [anchors $cell_pins_of($name)]] x y
+    set best $own
+    lassign [center $own] sx sy
+    set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    foreach spare [dict get $free $master] {
+      lassign [center $spare] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best ne $own} {
+      dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $best] [list $own]]
+      dict set mapped $name $best
+      incr changes
+    }
+  }
+  note "second look, round [expr {$round + 1}]: $changes cells moved to another spare"
+  if {!$changes} {
+    break
+  }
+}
+set settled [dict keys $mapped]
+dict for {name inst} $mapped {
+  lassign [mean_point [anchors $cell_pins_of($name)]] x y
+  lassign [center $inst] sx sy
+  note [format "cell %-18s %-22s on %-20s %.1f um from the mean of its neighbours" $name [dict get $cell_master $name] \
+    [$inst getName] [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
+}
+
 # CONNECTIONS
 # New nets take the names of the description with a prefix. Each spare pin
 # leaves its tie net for its net of the change, pins tied in the description
@@ -300,10 +351,12 @@ note "nets with antenna faults: $antennas"
 
 # USED SPARES
 set channel [open $::env(METAL_USED) w]
-puts $channel "# cell of the change, spare, kind, x and y in um, and the net on each pin"
+puts $channel "# cell of the change, spare, cell, x and y of its lower left corner in um, and the net on each pin"
 foreach {name master pins} $metal_cells {
   set inst [dict get $mapped $name]
-  lassign [center $inst] x y
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
   set joined {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
