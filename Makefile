@@ -28,9 +28,9 @@ include tools/metal.mk
 # recovery of release 1.3 and the spares of release 1.4 their flows through
 # global placement with the same checks. The RTL of release 1.5 gets its
 # bench, coverage and mutants too; its layout is a change in metal on the
-# routed 1.4 database, which CI does not build. The benches and the flows run
-# side by side, at eight jobs each, once the patched copies that both read
-# are made.
+# routed 1.4 database, which CI does not build. Two benches run at a time
+# beside the flows, at eight jobs each, once the patched copies that both
+# read are made.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
 SIGNOFF_ARGS   ?=
 CI_GROUPS      ?= lock,design,bench,coverage,mutants
@@ -38,7 +38,7 @@ CI_GROUPS      ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-trees ci-benches ci-flows ci-signoff ci-flow
 ci: ci-trees
 	@mkdir -p build
-	@$(MAKE) --no-print-directory ci-benches > build/ci_benches.log 2>&1 & benches=$$!; \
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-benches > build/ci_benches.log 2>&1 & benches=$$!; \
 	  $(MAKE) --no-print-directory ci-flows; flows=$$?; \
 	  wait $$benches; benches=$$?; cat build/ci_benches.log; \
 	  echo "ci: benches exit $$benches, flows exit $$flows"; \
@@ -105,14 +105,19 @@ boundary-slack:
 
 # The worst setup path at SS into named pins (by default the ratio test's
 # register), on the hand-off netlist and SDC with the sign-off's extraction.
-PATH_PINS ?= u_reduce.upd_pass$$_DFF_P_/D
+# PATH_CORNER=ff with PATH_CHECK=min gives the worst hold paths at FF.
+PATH_PINS   ?= u_reduce.upd_pass$$_DFF_P_/D
+PATH_CORNER ?= ss
+PATH_CHECK  ?= max
+PATH_REPORT  = $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN))$(if $(filter ss,$(PATH_CORNER)),,_$(PATH_CORNER)).txt
 
 .PHONY: path-slack
 
 path-slack:
 	@mkdir -p $(RECORD_OUT)
-	PATH_LIBRARIES=$(BOUNDARY_VIEWS)/work/libs_ss.txt PATH_NETLIST=$(BOUNDARY_VIEWS)/egilsay_fm.v \
-	  PATH_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef PATH_SDC=$(BOUNDARY_VIEWS)/egilsay_fm_ss.sdc PATH_PINS='$(PATH_PINS)' \
-	  sta -no_init -no_splash -exit flow/scripts/path_slack.tcl > $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt 2>&1; \
-	  status=$$?; grep -E '^PATH|path_slack FAIL' $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt; \
-	  grep -q '^PATH' $(RECORD_OUT)/path_slack_$(notdir $(SIGNOFF_RUN)).txt && [ $$status -eq 0 ]
+	PATH_LIBRARIES=$(BOUNDARY_VIEWS)/work/libs_$(PATH_CORNER).txt PATH_NETLIST=$(BOUNDARY_VIEWS)/egilsay_fm.v \
+	  PATH_SPEF=$(SIGNOFF_RUN)/parasitics/$(shell echo $(PATH_CORNER) | tr a-z A-Z).spef PATH_SDC=$(BOUNDARY_VIEWS)/egilsay_fm_$(PATH_CORNER).sdc \
+	  PATH_PINS='$(PATH_PINS)' PATH_CHECK=$(PATH_CHECK) \
+	  sta -no_init -no_splash -exit flow/scripts/path_slack.tcl > $(PATH_REPORT) 2>&1; \
+	  status=$$?; grep -E '^PATH|path_slack FAIL' $(PATH_REPORT); \
+	  grep -q '^PATH' $(PATH_REPORT) && [ $$status -eq 0 ]

@@ -7,7 +7,8 @@ tree the clocks are ideal, so hold at the SRAM inputs is still open. The
 records beside this table give the paths, the diagnosis and the fix.
 Runs 18 on are at the speed grade's core clock of 800 ps (release 1.2, and
 from run 23 on the power recovery of release 1.3, from run 32 on the spare
-cells of release 1.4); the runs before them are
+cells of release 1.4, from run 37 on the change in metal of release 1.5);
+the runs before them are
 at 888.9 ps.
 
 .. list-table::
@@ -332,3 +333,12 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280, 7,304, 7,357, 7,222 and 7,283
+   * - ``37_metal_switch``
+     - release 1.5: the orientation switch wired from 19 spares of the
+       routed 1.4 database, signed off, checked and handed off
+     - +23.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,283
