@@ -133,10 +133,16 @@ $(METAL_FLOW)/stages/ladder.txt: $(METAL_FLOW)/final.gds metal/registers.txt scr
 # its planted fault, and the power breakdown. The floorplan and the buffers
 # are those of 1.4, so they get no report of their own.
 METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-METAL_SPARES = SPARE_LIST_STEP= SPARE_START=$(abspath $(SPARE_OUT))/checks/spares_3_3_place_gp.txt \
-  SPARE_USED=$(METAL_ABS)/reports/metal_used.txt
+METAL_SPARE_START := $(METAL_OUT)/spare_start/spares_3_3_place_gp.txt
+METAL_SPARES = SPARE_LIST_STEP= SPARE_START=$(abspath $(METAL_SPARE_START)) SPARE_USED=$(METAL_ABS)/reports/metal_used.txt
 
-metal-signoff: metal $(METAL_FLOW)/stages/ladder.txt
+# The spare list of 1.4's first global placement, which the spare check
+# compares places with, is written again in a folder of this release, so
+# that it never races the check of 1.4 beside it.
+$(METAL_SPARE_START): $(METAL_FLOW)/final.gds
+	$(SPARE_MAKE) spare-list SPARE_START=$(abspath $@) CHECK_OUT=$(abspath $(@D))
+
+metal-signoff: metal $(METAL_FLOW)/stages/ladder.txt $(METAL_SPARE_START)
 	cd $(METAL_TREE) && signoff run $(METAL_CONFIG) -j 8 $(METAL_SIGNOFF_ARGS)
 	$(METAL_MAKE) eq EQ_NETLIST=build/flow/final.v EQ_NAME=final EQ_STAGES=$(METAL_ABS)/stages
 	$(METAL_MAKE) power POWER_STAGE=6_final
@@ -150,7 +156,7 @@ metal-signoff: metal $(METAL_FLOW)/stages/ladder.txt
 	$(METAL_MAKE) spare-used-fault $(METAL_SPARES)
 	$(METAL_MAKE) power-breakdown POWER_STAGE=6_final
 
-metal-spares:
+metal-spares: $(METAL_SPARE_START)
 	$(METAL_MAKE) spares $(METAL_SPARES)
 
 # HAND-OFF OF RELEASE 1.5
