@@ -62,18 +62,26 @@ ci-flow: build/flow/3_3_place_gp.v
 # checks on the same database (the equivalence of the routed netlist among
 # them): release 1.0, the change of 1.1, the speed grade of 1.2, the power
 # recovery of 1.3, the spares of 1.4 and the change in metal of 1.5. Run it
-# from a clean checkout to rebuild every stage. The releases' sign-offs are
-# independent, so two run side by side, each at eight jobs, and the layouts
-# that they share are built once. Each layout keeps its pinned thread count,
-# so the results do not depend on what runs beside it.
+# from a clean checkout to rebuild every stage. After the layout of 1.0, the
+# releases run in two lanes side by side, each a plain make of its own with
+# every sign-off at eight jobs: 1.0, 1.2 and 1.3 in one, and 1.1, 1.4 and 1.5,
+# which build on 1.0's routed layout, in the other. No make shares a job
+# server with the flow's own make, whose steps must run in order, and the
+# second lane takes the layout of 1.0 as it is, so that the two never write
+# the same stamp. Each layout keeps its pinned thread count, so the results
+# do not depend on what runs beside it.
 # The change of 1.1 gets no utilization or buffer report: it keeps the
 # floorplan of 1.0, and its edit is not one of the flow's stages.
-SIGNOFF_LANES ?= 2
+SIGNOFF_FIRST  := base-signoff fast-signoff lowpower-signoff
+SIGNOFF_SECOND := eco-signoff spare-signoff metal-signoff
 
 .PHONY: signoff base-signoff
-signoff:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) --output-sync=recurse \
-	  base-signoff eco-signoff fast-signoff lowpower-signoff spare-signoff metal-signoff
+signoff: build/flow/final.gds
+	@$(MAKE) --no-print-directory -o build/flow/final.gds $(SIGNOFF_SECOND) > build/signoff_second.log 2>&1 & second=$$!; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_FIRST); first=$$?; \
+	  wait $$second; second=$$?; cat build/signoff_second.log; \
+	  echo "signoff: releases 1.0, 1.2 and 1.3 exit $$first; releases 1.1, 1.4 and 1.5 exit $$second"; \
+	  test $$first -eq 0 && test $$second -eq 0
 
 base-signoff: build/flow/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
