@@ -185,7 +185,9 @@ Timing, power and area
 ----------------------
 
 Run 37 signed off the routed database with the whole sign-off command
-(SIGNOFF PASS, 28 checks) and ran every project check. Setup is +23.2 ps at
+(SIGNOFF PASS, 28 checks) and ran every project check. Run 38, the release
+run, rebuilt the same final DEF (``ef8e8ba8``) from a clean checkout of the
+release commit and gave the same figures as those below. Setup is +23.2 ps at
 SS, on ``rst_n`` into its synchronizer as in 1.4, and the worst register
 path is +30.7 ps, a lane's result as in 1.4; hold is +3.1 ps at FF
 (+3.5 ps in 1.4), on the scan input of a tile copy's orientation register,

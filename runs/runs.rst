@@ -342,3 +342,12 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,283
+   * - ``38_release_1_5``
+     - release 1.5 from a clean checkout: 1.0 to 1.5 rebuilt and signed off
+       in two lanes, own checks, power breakdowns and hand-off of all six
+     - +80.2, +77.9, +29.1, +36.9, +23.3 and +23.2 (sign-off)
+     - 0
+     - +3.7, +2.5, +5.9, +3.4, +3.5 and +3.1 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280, 7,304, 7,357, 7,222, 7,283 and 7,283

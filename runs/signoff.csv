@@ -83,6 +83,30 @@ egilsay_fm-lowpower,setup_slack_ns,0.036912
 egilsay_fm-lowpower,synth_cells,33536
 egilsay_fm-lowpower,timed_endpoints,49841
 egilsay_fm-lowpower,wire_length_um,575426
+egilsay_fm-metal,bench_batch_cycles,3389
+egilsay_fm-metal,bench_full_end_ns,2535.6
+egilsay_fm-metal,bench_full_start_ns,888
+egilsay_fm-metal,bench_idle_end_ns,4488.8
+egilsay_fm-metal,bench_idle_start_ns,2888.8
+egilsay_fm-metal,bench_maxdist_limited_keypoints,230
+egilsay_fm-metal,bench_orient_batch_cycles,3379
+egilsay_fm-metal,bench_orient_off,0
+egilsay_fm-metal,bench_quarter_end_ns,6934
+egilsay_fm-metal,bench_quarter_start_ns,5308
+egilsay_fm-metal,cell_area_um2,7282.86
+egilsay_fm-metal,cell_power_mw,12.5315
+egilsay_fm-metal,core_area_um2,36937.6
+egilsay_fm-metal,die_area_um2,39214.4
+egilsay_fm-metal,excepted_endpoints,208
+egilsay_fm-metal,exceptions,8
+egilsay_fm-metal,hold_slack_ns,0.003053
+egilsay_fm-metal,max_delays_ns,10.8
+egilsay_fm-metal,period_ns,0.8
+egilsay_fm-metal,power_mw,79.1677
+egilsay_fm-metal,setup_slack_ns,0.023181
+egilsay_fm-metal,synth_cells,33514
+egilsay_fm-metal,timed_endpoints,49845
+egilsay_fm-metal,wire_length_um,572882
 egilsay_fm-spare,bench_batch_cycles,3389
 egilsay_fm-spare,bench_full_end_ns,2535.6
 egilsay_fm-spare,bench_full_start_ns,888
