@@ -106,3 +106,20 @@ compact-regions: compact
 # RTL is that of 1.5, whose bench CI runs already.
 ci-compact: $(COMPACT_TREE)/Makefile
 	$(COMPACT_MAKE) ci-flow SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+
+# CONGESTION MAP
+# The global-route stage's layout routed again globally by OpenROAD, whose
+# GUI draws the routing congestion off screen. The run records of 1.7 carry
+# the map of the first global route of each outline tried.
+CONGESTION_MAP ?= $(FLOW_OUT)/reports/congestion_map.png
+
+.PHONY: congestion-map compact-congestion-map
+
+congestion-map: | $(FLOW_OUT)/5_1_grt.odb
+	DEF_FILE=$(FLOW_ABS)/5_1_grt.def IMAGE_FILE=$(FLOW_ABS)/reports/congestion_map_large.png QT_QPA_PLATFORM=offscreen \
+	  $(ORFS) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(abspath flow/scripts/congestion_map.tcl) \
+	  RUN_LOG_NAME_STEM=congestion_map > /dev/null || { tail -n 20 $(FLOW_OUT)/logs/congestion_map.log; exit 1; }
+	convert $(FLOW_OUT)/reports/congestion_map_large.png -resize 1200x -colors 64 $(CONGESTION_MAP)
+
+compact-congestion-map: $(COMPACT_TREE)/Makefile
+	$(COMPACT_MAKE) congestion-map
