@@ -19,6 +19,7 @@ include tools/lowpower.mk
 include tools/spare.mk
 include tools/metal.mk
 include tools/narrow.mk
+include tools/compact.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, its coverage and its mutants; the
@@ -31,7 +32,8 @@ include tools/narrow.mk
 # bench, coverage and mutants too; its layout is a change in metal on the
 # routed 1.4 database, which CI does not build. The derivative of release
 # 1.6, the 1.5 RTL in its own outline, gets its flow through global
-# placement with its own floorplan check. Two benches run at a time
+# placement with its own floorplan check, and so does the area recovery of
+# release 1.7 in its smaller die. Two benches run at a time
 # beside the flows, at eight jobs each, once the patched copies that both
 # read are made.
 SIGNOFF_CONFIG := signoff/egilsay_fm.toml
@@ -47,11 +49,11 @@ ci: ci-trees
 	  echo "ci: benches exit $$benches, flows exit $$flows"; \
 	  test $$benches -eq 0 && test $$flows -eq 0
 
-ci-trees: eco-tree fast-tree lowpower-tree spare-tree metal-tree narrow-tree
+ci-trees: eco-tree fast-tree lowpower-tree spare-tree metal-tree narrow-tree compact-tree
 
 ci-benches: ci-signoff ci-eco ci-lowpower-bench ci-metal-bench
 
-ci-flows: ci-flow ci-fast ci-lowpower ci-spare ci-narrow
+ci-flows: ci-flow ci-fast ci-lowpower ci-spare ci-narrow ci-compact
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) -j 8 --out build/signoff/ci
@@ -64,12 +66,12 @@ ci-flow: build/flow/3_3_place_gp.v
 # The whole sign-off of each release's routed layout, then the project's own
 # checks on the same database (the equivalence of the routed netlist among
 # them): release 1.0, the change of 1.1, the speed grade of 1.2, the power
-# recovery of 1.3, the spares of 1.4, the change in metal of 1.5 and the
-# derivative outline of 1.6. Run it from a clean checkout to rebuild every
-# stage. After the layout of 1.0, the releases run in two lanes side by side,
-# each a plain make of its own with every sign-off at eight jobs: 1.0, 1.2,
-# 1.3 and 1.6 in one, and 1.1, 1.4 and 1.5, which build on 1.0's routed
-# layout, in the other. No make shares a job
+# recovery of 1.3, the spares of 1.4, the change in metal of 1.5, the
+# derivative outline of 1.6 and its area recovery in 1.7. Run it from a
+# clean checkout to rebuild every stage. After the layout of 1.0, the
+# releases run in two lanes side by side, each a plain make of its own with
+# every sign-off at eight jobs: 1.0, 1.2, 1.3 and 1.6 in one, and 1.1, 1.4
+# and 1.5, which build on 1.0's routed layout, and 1.7 in the other. No make shares a job
 # server with the flow's own make, whose steps must run in order, and the
 # second lane takes the layout of 1.0 as it is, so that the two never write
 # the same stamp. Each layout keeps its pinned thread count, so the results
@@ -77,14 +79,14 @@ ci-flow: build/flow/3_3_place_gp.v
 # The change of 1.1 gets no utilization or buffer report: it keeps the
 # floorplan of 1.0, and its edit is not one of the flow's stages.
 SIGNOFF_FIRST  := base-signoff fast-signoff lowpower-signoff narrow-signoff
-SIGNOFF_SECOND := eco-signoff spare-signoff metal-signoff
+SIGNOFF_SECOND := eco-signoff spare-signoff metal-signoff compact-signoff
 
 .PHONY: signoff base-signoff
 signoff: build/flow/final.gds
 	@$(MAKE) --no-print-directory -o build/flow/final.gds $(SIGNOFF_SECOND) > build/signoff_second.log 2>&1 & second=$$!; \
 	  $(MAKE) --no-print-directory $(SIGNOFF_FIRST); first=$$?; \
 	  wait $$second; second=$$?; cat build/signoff_second.log; \
-	  echo "signoff: releases 1.0, 1.2, 1.3 and 1.6 exit $$first; releases 1.1, 1.4 and 1.5 exit $$second"; \
+	  echo "signoff: releases 1.0, 1.2, 1.3 and 1.6 exit $$first; releases 1.1, 1.4, 1.5 and 1.7 exit $$second"; \
 	  test $$first -eq 0 && test $$second -eq 0
 
 base-signoff: build/flow/final.gds
