@@ -377,22 +377,36 @@ the region is the north strip's west end, x 2.16 to 12.16 and y 119.34 to
 Power grid
 ----------
 
-The grid keeps 1.6's layers, widths, core pitches and SRAM grids. The
-current of the block is about the same (the same function, the same SRAM
-estimates) on 80% of the area, so the current per unit area rises by a
-quarter. The drop from a cell to its feed follows the spacing of the feeds.
-In 1.6 a cell was at most 10.8 along M8 from an M9 pin and at most 10.8
-along M7 from an M8 strap. M8 and M9 carry no signals, so 1.7 halves their
-pitch to 10.8 at no routing cost: every cell is at most 5.4 from each feed,
-which quarters the drop that these two spans add for a given current
-density. The M7 links stay at 21.6, since M7 carries signals. The worst
-drop of 1.6 stood on the scoreboard (2.44% on VDD and 2.59% on VSS, run 42),
-whose current is that of its SRAM and does not change with the die.
+The grid keeps 1.6's layers and widths below M7, its core pitches on M5
+and M6 and its SRAM grids. The current of the block is about the same (the
+same function, the same SRAM estimates) on 80% of the area, and outside
+the macros the cells' current per unit of free area rises about 1.47 times
+(7,431 um2 of cells over 14,486 um2 of free area, against 21,348 in 1.6).
+The drop from a cell to its feed follows the spacing of the feeds. In 1.6 a
+cell's current ran up to 10.8 along M6 to an M7 link, along M7 to an M8
+strap and along M8 to an M9 pin. In 1.7 all three come at half the pitch,
+10.8:
 
-The SRAM power in the sign-off's analysis is the specification's estimate,
-given for 1.125 GHz. As for 1.2 and 1.6, we give the drop at 1.25 GHz by
-scaling the worst drop by the total power with the SRAM estimates raised by
-1.25 / 1.125.
+- M8 and M9, which carry no signals, keep their widths and double their
+  straps, at no routing cost.
+- The M7 links go from 0.544 wide at 21.6 to 0.288 wide at 10.8, which
+  keeps their share of the M7 tracks (0.864 of each 10.8 against 1.632 of
+  each 21.6) and halves the run on M6 to a link.
+
+A cell is then at most 5.4 from the next layer up on M6, M7 and M8, and
+the M9 pins of each rail (22 of VDD, 23 of VSS) stand 10.8 apart. The rails
+on M1 and M2 and the straps on M5 and M6 stay as in 1.6, so the part of
+the drop in them grows with the local current density.
+
+Sign-off read 1.17% (8.19 mV) on VDD and 1.54% (10.8 mV) on VSS, both at
+the scoreboard (run 45), against 2.44% and 2.59% for 1.6 (run 42). The SRAM
+power in the analysis is the specification's estimate, given for
+1.125 GHz. As for 1.2 and 1.6, we give the drop at 1.25 GHz by scaling the
+worst drop by the total power with the estimates raised by 1.25 / 1.125:
+the 28 mW of estimates gain 3.1 mW, which takes the 78.59 mW of the analysis
+to 81.70 mW, and the drops to about 1.22% and 1.60%. Scaling the whole drop
+by 1.25 / 1.125 bounds them at 1.30% and 1.71%. Every figure rests on the
+specification's SRAM estimates.
 
 Clock
 -----
@@ -400,31 +414,60 @@ Clock
 The tree is the tree builder's, from clock pins at the middle of the west
 edge, as in 1.6. Its targets are the specification's: about 300 ps of
 insertion at the registers, port registers within 30 ps of their mean at
-every corner, and SRAM clock pins 50 to 70 ps ahead of the register mean.
+every corner, and SRAM clock pins 50 to 70 ps ahead of the register mean
+(the clocking note).
 
-In 1.6 sign-off read the SRAM clock pins 55.3 to 76.2 ps ahead at SS (run
-42), where the flow had tuned each to 60 on its global routes. Four pins
-(banks 3, 6 and 7 and the cell-list store) were past 70. The spread of
-about 21 ps comes from the tuning's steps (one cell size) and from the
-detailed route and the sign-off's extraction, which the flow cannot see
-when it tunes. 1.7 aims at 55 instead of 60, which puts the middle of the
-spread that 1.6 measured (about 60 - 4.7 to 60 + 16.2) inside 50 to 70.
+In 1.6 the final clock report put the SRAM clock pins 55.3 to 76.2 ps
+ahead at SS (run 42), where the flow had tuned each to 60 on its global
+routes. Four pins were past 70. The spread of about 21 ps is wider than
+the clocking note's range, so moving the aim alone cannot bring it in. 1.7
+keeps the aim of 60 and adds two steps:
+
+- The clock tree stage chains each SRAM clock pin to the nearest tap among
+  those that come within 10 ps of the wanted latency, and to the tap of the
+  least miss only where none does. Long tap wires moved most from placement
+  to routes (bank 4's, 136 long, by 15 ps in run 44).
+- After the detailed route, every pin more than 5 ps from 60 on the
+  extracted wires gets its chain sized again, the cell at the pin and, where
+  that is not enough, the tap buffer, and the chain's nets are routed again
+  before the hold ECO.
+
+In run 45 the detailed route put six pins at 46.5 to 53.4 ps, and the trim
+took them to 57.4 to 63.3 ps. The final clock report gives 56.8 to 63.7 ps
+on the flow's extraction and 55.4 to 62.8 ps on the sign-off's SS
+extraction. The clocking note's range stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 45)
+     - 1.6 (run 42)
+     - 1.7
+   * - clk insertion at the registers, SS, mean and spread
+     - 252.3 and 23.8 ps
+     - 230.7 and 23.4 ps
+   * - port registers from their clock's mean (sign-off)
+     - 13.7 ps
+     - 8.0 ps
+   * - SRAM clock pins ahead of the register mean, SS
+     - 55.3 to 76.2 ps
+     - 56.8 to 63.7 ps
 
 Scan
 ----
 
 Sixteen chains, stitched by location after the first global placement, as
 in 1.0 and 1.6: chains 0 to 14 take the ``clk`` flops in 15 horizontal
-bands of the core, and chain 15 the 52 ``hclk`` flops.
+bands of the core (744 or 745 each), and chain 15 the 62 ``hclk`` flops.
+Shift passes through each (run 45).
 
 Spares
 ------
 
-The 1.6 mix, with two AO22 in every module, in 50 modules instead of 48,
-so that the spares stay within 1.5% to 2% of the routed cell area (the
-spare-cell note, section Release 1.7). Every cell of the function must lie
-within 40 of a spare of each kind, and the smaller die brings every cell
-nearer to a module.
+The 1.6 mix, with two AO22 in every module, in 50 modules instead of 48
+(the spare-cell note, section Release 1.7): 850 spares and 100 tie cells,
+113.72 um2, 1.57% of the routed cell area, with every cell of the function
+within 24.8 um of a spare of each kind (run 45, against 32.3 um in 1.6).
 
 Goals
 -----
@@ -462,3 +505,45 @@ and in the project's checks of the copy:
 
 The constant match power's budget is derived from 1.7's routed figures
 (0.2 x full - idle), as in 1.6.
+
+Timing
+------
+
+Sign-off of the routed layout (run 45) gives +64.3 ps of setup at SS, on a
+lane's popcount into its distance register as in 1.6, and +1.7 ps of hold
+at FF in the shift mode (+2.2 ps in func), on a keypoint input into the
+keypoint queue. The hold ECO after the detailed route gave 20 endpoints a
+delay cell. Its margin stays at 3 ps: sign-off read the worst endpoints up
+to 1.3 ps below the flow's own extraction in 1.7 and 0.7 ps below it in
+1.6 (runs 41 and 45). On the sign-off's own constraints and extraction at
+FF the AHB inputs hold at least +7.1 ps (``haddr[4]`` to
+``u_host.u_slave.address[2]``), above the +2.5 ps asked of them.
+
+Power
+-----
+
+With the switch at 0, the project's power check on the routed layout gives
+11.697 mW at full load, 1.019 mW idle and 4.253 mW at quarter load (8.7%
+and 36.4% of full), and a constant match power of 0.752 mW against a
+budget of 1.32 mW, which is 0.2 x full - idle from these figures (run 45).
+With the switch at 1, full load is 12.274 mW. Standard-cell power in
+sign-off's full window is 11.930 mW. The shorter wires (503.7 mm against
+543.5 mm) and fewer SLVT cells (4.0% against 6.4%) account for most of the
+drop from 1.6.
+
+What was not checked
+--------------------
+
+- The SRAM power, and the IR drop that rests on it, is the specification's
+  estimate. The figure at 1.25 GHz is a calculation, not an analysis.
+- The SRAMs have typical-only timing views, derated by 10% at every corner.
+- The congestion maps are OpenROAD's global route of the same placement,
+  not the flow's own.
+- Where the neighbours' pins stand in the SoC floorplan is not known here,
+  so the pins are spread over the edges in the order of 1.0 rather than
+  matched to them.
+- Only one outline was tried, since it closed. No narrower spine or lower
+  band was run to find how much smaller the die could go.
+- The sign-off's RTL comparison rests 598 of its 36,085 compare points on
+  random cycles, and its DRC judges no marker in the 13 rules that stock
+  blocks break too. The equivalence check of the routed netlist proves it.

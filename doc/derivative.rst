@@ -507,7 +507,11 @@ read the worst endpoint below the flow's own extraction.
 
 Four SRAM clock pins (bank 3, bank 6, bank 7 and the cell-list store) are
 70.5 to 76.2 ps ahead at SS, past the 70 ps that the clocking note aims at;
-no SRAM input needs a hold buffer.
+no SRAM input needs a hold buffer. Release 1.7 keeps the clocking note's range and
+brings its pins within it, by choosing nearer taps and sizing the chains
+again after the detailed route (the area-recovery note, section Clock).
+Release 1.6 stays as released, with these four pins outside the range and
+setup and hold at every SRAM input met at sign-off (run 42).
 
 Power
 -----

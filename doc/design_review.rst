@@ -17,7 +17,14 @@ release 1.6, who read the requirements, the floorplan and clocking notes,
 the derivative note and its scripts before the first layout run, and worked
 the macro and pin fit, the broadcast and write distances, the straps
 against IR and the clock distribution through them, with the 1.4 layout as
-data. The last column names the test or run that covers each one.
+data. The cases marked R7 come from a reviewer of release 1.7, who read the
+requirements, the floorplan and clocking notes, the derivative note, the
+area-recovery note and its patch before the first layout run, and worked
+the cell area of each region against its rows, the lanes' fit in the
+channels and bands, the distances, the straps against IR, the rows and
+taps, the pins and the spares through them, with the routed 1.6 layout and
+the 1.7 floorplan as data. The last column names the test or run that
+covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +360,82 @@ data. The last column names the test or run that covers each one.
      - Every run starts from ``make narrow-tree``, whose stamp holds the
        patch.
      - runs 39 to 42
+   * - R7-1
+     - The copy of the checkout had been made from an earlier version of the
+       patch, with another SRAM clock lead and lead range.
+     - low
+     - Every run starts from ``make compact-tree``, whose stamp holds the
+       patch.
+     - runs 44 and 45
+   * - R7-2
+     - The region table of the note summed each strip over its width. Per
+       column, 1.6's cells would fill 99% of the north strip west of the
+       spine and 80% of the south strip there, above the placer's 62%.
+     - medium
+     - The note gives the table by column, with 1.6's cells over 1.7's free
+       area and the cells that 1.7 placed there.
+     - ``make region-area`` on the placement of run 44 (no region above
+       62%) and on the routed layout of run 45 (at most 66.1%, a lane
+       channel); no overflow in the global route of run 44
+   * - R7-3
+     - An aim of 55 ps for the SRAM clock pins cannot fit 1.6's spread of
+       55.3 to 76.2 ps into 50 to 70 ps, since the spread (20.9 ps) is wider
+       than the range.
+     - medium
+     - The aim stays at 60 ps. After the detailed route each pin more than
+       5 ps from it on the extracted wires gets its chain sized again, and
+       the chain's tap among those within 10 ps is the nearest.
+     - the final clock report of run 45 (56.8 to 63.7 ps ahead)
+   * - R7-4
+     - Halving the M8 and M9 pitch covers two spans of the drop, while the
+       current per unit of free area outside the macros rises 1.47 times
+       and the 1.6 bound at 1.25 GHz (2.88% on VSS) left 0.12 points.
+     - medium
+     - The M7 links also come at 10.8 um (0.288 wide, which keeps their
+       share of M7), so a cell's current runs at most 5.4 um on M6 to M7.
+     - sign-off's IR check of run 45 (1.54%) and the figure at 1.25 GHz in
+       the area-recovery note
+   * - R7-5
+     - 43 of the 119 west pins (28 before bank 0, 15 before bank 2) land in
+       front of the west banks, 2.16 um from the die edge, and the note gave
+       no count.
+     - low
+     - The note gives the count and the escape on M5 and M6.
+     - the global route (no overflow) and detailed route (no violation) of
+       runs 44 and 45
+   * - R7-6
+     - ``rst_n`` lands in front of bank 0 (y 117.18), so the reset
+       synchronizer's 10 x 10 region would overlap the bank.
+     - low
+     - The region takes the rows that start at the west edge nearest the
+       pin, the north strip's west end (y 119.34 to 124.47).
+     - the reset path in the sign-off's slack check of run 45
+   * - R7-7
+     - The note counted four rows more under each bank in the band, where
+       the south row's top falls inside a row and the band gains seven;
+       about 616 um2 in all, not 560.
+     - low
+     - The note gives the row counts and area.
+     - the area-recovery note, section Outline
+   * - R7-8
+     - The distance table used the channel's centre for the broadcast, a
+       match pin at (2.2, 0) where the ``mr_*`` pins span 76.9 to 238.3,
+       and keypoint registers in the spine where 1.6 placed many west of it.
+     - low
+     - The table gives the far edge, the real pin span, a register at the
+       far end of the north strip, the budget and the wire's share.
+     - the port paths in the sign-off's slack check of run 45
+   * - R7-9
+     - The note gave 1.6's spare share as exactly 1.50%, where it was
+       1.495% and under the 1.5% that 1.7 is held to.
+     - low
+     - 50 modules; the spare check of 1.7 holds 1.5% to 2%.
+     - the spare check of run 45 (1.57%)
+   * - R7-10
+     - The note, the floorplan check and the checks' target gave different
+       utilization figures, and two comments disagreed with the note.
+     - low
+     - The utilization check holds the floorplan's 67% within a point, the
+       floorplan check 66% to 70% on the placed database, and the comments
+       follow the note.
+     - the utilization check and the floorplan check of runs 44 and 45

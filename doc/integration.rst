@@ -833,3 +833,137 @@ and 4.379 mW at quarter load (37.0%) with ``CTRL.ORIENT_OFF`` at 0, and
 12.404 mW at full load with it set (run 42). The constant match power M is
 0.732 mW against its budget of 1.19 mW. The SRAMs add the same estimates as
 in the earlier releases.
+
+Release 1.7
+-----------
+
+Release 1.7 is the area recovery of 1.6 for the SoC's second floorplan: the
+function of release 1.5 in a die of 247.698 x 126.63 um, with its own
+floorplan, pins, grid and tree (the area-recovery note). Its views are
+written and checked by ``make compact-handoff`` into
+``build/compact/handoff`` and are those of the table in section Views, with
+the spare list of release 1.4's form. The ports, their directions and their
+timing budgets are those of 1.0, so only the abstract and the figures below
+differ.
+
+Abstract
+~~~~~~~~
+
+``egilsay_fm.lef`` of 1.7 is 247.698 x 126.63 um (31,366.0 um2), with every
+layer in use blocked over the die. The supply pins are M9 straps 1.6 um
+wide at a pitch of 10.8 um, 22 of VDD from x 8.96 to 235.76 um and 23 of VSS
+from x 6.36 to 243.96 um (left edges), each from y 2.151 to 124.479 um. The
+handoff check holds the LEF to that size and to the 733 signal pins of 1.0.
+
+Pins
+~~~~
+
+Every signal pin is 0.024 um wide at the die edge, on M5 on the north and
+south edges and on M4 on the west edge. Each interface keeps the order of
+1.0 along its edge. Offsets count from the die's lower left corner and give
+the pin centres (run 45).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span (um)
+   * - north
+     - ``kp_data``
+     - 288
+     - x 2.172 to 245.532
+   * - north
+     - ``kp_ready``, ``kp_valid``
+     - 2
+     - x 53.724, 54.060
+   * - south
+     - ``mp_data``
+     - 288
+     - x 2.172 to 245.532
+   * - south
+     - ``mp_valid``, ``mp_ready``
+     - 2
+     - x 87.948, 88.236
+   * - south
+     - ``mr_data``
+     - 32
+     - x 76.860 to 238.236
+   * - south
+     - ``mr_ready``, ``mr_valid``
+     - 2
+     - x 218.316, 223.068
+   * - west
+     - ``clk``, ``hclk``
+     - 2
+     - y 63.948, 64.908
+   * - west
+     - AHB-Lite (``hsel`` to ``hresp``, ``hwdata``, ``hrdata``), ``hresetn``
+     - 83
+     - y 2.172 to 124.476 (``hwdata`` and ``htrans[0]`` lower on the edge,
+       the rest above 117.3)
+   * - west
+     - ``rst_n``
+     - 1
+     - y 117.180
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - y 5.244 to 117.036
+
+Clocks
+~~~~~~
+
+Both clocks enter at the middle of the band between the two SRAM rows and
+carry the tree builder's tree. The mean arrival of ``clk`` at the registers
+is 230.7 ps at SS and 151.4 ps at FF after the port, spread over 23.4 and
+25.3 ps, and that of ``hclk`` 118.7 and 76.2 ps (the flow's final clock
+report, run 45). The registers of the port paths lie within 8.0 ps of their
+clock's mean at every corner (sign-off, run 45). The SRAM clock pins are
+55.4 to 62.8 ps ahead of the register mean at SS on the sign-off's
+extraction. These arrivals are some 22 ps (SS) earlier than those of 1.6,
+so the top balances to them, not to those of 1.6.
+
+Slack at the boundary
+~~~~~~~~~~~~~~~~~~~~~
+
+On the hand-off views of run 45, with the sign-off's extraction
+(``make boundary-slack BOUNDARY_VIEWS=build/compact/handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - input to register
+     - +108.4 (``mr_ready``)
+     - +12.5 (``haddr[4]``)
+   * - input to SRAM
+     - +110.7
+     - +63.4
+   * - input to clock gate
+     - +104.5 (``mp_valid``)
+     - +63.9
+   * - register to output
+     - +149.6 (``scan_out[9]``)
+     - +33.5 (``mr_data[12]``)
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Sign-off's static analysis, with the M9 pins of each rail as ideal sources
+and the specification's SRAM power, gives 1.17% (8.19 mV) on VDD and 1.54%
+(10.8 mV) on VSS, both at the score memory (run 45), which leaves 1.83 and
+1.46 points to the top. With the SRAM estimates scaled to 1.25 GHz the drops
+become about 1.22% and 1.60% by calculation (the area-recovery note).
+
+Power
+~~~~~
+
+Standard-cell power at TT is 11.697 mW at full load, 1.019 mW idle (8.7%)
+and 4.253 mW at quarter load (36.4%) with ``CTRL.ORIENT_OFF`` at 0, and
+12.274 mW at full load with it set (run 45). The constant match power M is
+0.752 mW against its budget of 1.32 mW. The SRAMs add the same estimates as
+in the earlier releases.

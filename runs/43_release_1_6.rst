@@ -88,7 +88,7 @@ gave the figures of runs 31, 36 and 38):
 
 .. code-block:: text
 
-   eqcheck Verdict: EQUIVALENT (exit 0), routed netlist against the 1.5 RTL, registers free, scan_en=0
+   equivalence check: equivalent (exit 0), routed netlist against the 1.5 RTL, registers free, scan_en=0
    power_6_final PASS: full 11.823 mW, idle 1.166 mW (9.9%), quarter 4.379 mW (37.0%), constant 0.732 mW
    power_6_final PASS: full 12.404 mW, idle 1.166 mW (9.4%), quarter 4.348 mW (35.1%), constant 0.497 mW   (switch set, no goals)
    gating PASS: 98.8% of flops behind a clock gate (at least 90%), 138 ungated, on 6_final.odb

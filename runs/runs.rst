@@ -8,7 +8,8 @@ records beside this table give the paths, the diagnosis and the fix.
 Runs 18 on are at the speed grade's core clock of 800 ps (release 1.2, and
 from run 23 on the power recovery of release 1.3, from run 32 on the spare
 cells of release 1.4, from run 37 on the change in metal of release 1.5,
-from run 39 on the derivative outline of release 1.6);
+from run 39 on the derivative outline of release 1.6, from run 44 on its
+area recovery in release 1.7);
 the runs before them are
 at 888.9 ps.
 
@@ -395,3 +396,21 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,280, 7,304, 7,357, 7,222, 7,283, 7,283 and 7,303
+   * - ``44_compact_place``
+     - global route of release 1.7 in the die of 247.698 x 126.63 um, with
+       the SRAM clock taps chosen again
+     - +51.7 (global routes, ``scan_en`` at 0)
+     - 0
+     - +4.5
+     - 0
+     - not routed
+     - 7,248
+   * - ``45_compact_signoff``
+     - detailed route with the SRAM clock trim and hold ECO, sign-off and
+       the project's checks of release 1.7
+     - +64.3 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,257

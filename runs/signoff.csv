@@ -19,6 +19,30 @@ egilsay_fm,setup_slack_ns,0.080245
 egilsay_fm,synth_cells,33466
 egilsay_fm,timed_endpoints,49685
 egilsay_fm,wire_length_um,526472
+egilsay_fm-compact,bench_batch_cycles,3389
+egilsay_fm-compact,bench_full_end_ns,2535.6
+egilsay_fm-compact,bench_full_start_ns,888
+egilsay_fm-compact,bench_idle_end_ns,4488.8
+egilsay_fm-compact,bench_idle_start_ns,2888.8
+egilsay_fm-compact,bench_maxdist_limited_keypoints,230
+egilsay_fm-compact,bench_orient_batch_cycles,3379
+egilsay_fm-compact,bench_orient_off,0
+egilsay_fm-compact,bench_quarter_end_ns,6934
+egilsay_fm-compact,bench_quarter_start_ns,5308
+egilsay_fm-compact,cell_area_um2,7256.54
+egilsay_fm-compact,cell_power_mw,11.93
+egilsay_fm-compact,core_area_um2,29767.6
+egilsay_fm-compact,die_area_um2,31366
+egilsay_fm-compact,excepted_endpoints,208
+egilsay_fm-compact,exceptions,8
+egilsay_fm-compact,hold_slack_ns,0.001749
+egilsay_fm-compact,max_delays_ns,10.8
+egilsay_fm-compact,period_ns,0.8
+egilsay_fm-compact,power_mw,78.5913
+egilsay_fm-compact,setup_slack_ns,0.064265
+egilsay_fm-compact,synth_cells,33514
+egilsay_fm-compact,timed_endpoints,49848
+egilsay_fm-compact,wire_length_um,503701
 egilsay_fm-eco,bench_batch_cycles,3427
 egilsay_fm-eco,bench_full_end_ns,2828.72
 egilsay_fm-eco,bench_full_start_ns,977.688
