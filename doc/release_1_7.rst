@@ -33,7 +33,13 @@ Sign-off
 Run 45 signed off the routed layout with SIGNOFF PASS for
 ``egilsay_fm-compact`` (28 checks), wrote its figures in
 ``runs/signoff.csv``, and passed every project check and the hand-off.
-Worst at sign-off in 1.7: setup +64.3 ps at SS in the func mode
+
+The release run (run 46) rebuilt 1.0 to 1.7 from a clean checkout of commit
+bb307c8 with ``make signoff``, each final DEF byte for byte (1.7: SHA-256
+``eb7f1ed6``, that of run 45), in 5,521 s. Every release ended SIGNOFF
+PASS, 1.7 with 29 checks, its record check comparing all 26 figures with
+run 45's rows. The hand-off of all eight took 635 s and ended ``handoff
+PASS: 11 views, 733 port bits`` for each. Worst at sign-off in 1.7: setup +64.3 ps at SS in the func mode
 (``g_tile[0].u_tile.u_lane0.partial[41]`` to ``result_dist[7]``) and
 +6,643.0 ps in the shift mode (``mp_valid`` to the map-point port's
 clock-gate enable); hold +2.2 ps at FF in the func mode and +1.7 ps in the

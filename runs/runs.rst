@@ -414,3 +414,13 @@ at 888.9 ps.
      - 0
      - 0 (sign-off's routing and DRC checks)
      - 7,257
+   * - ``46_release_1_7``
+     - release 1.7 from a clean checkout: 1.0 to 1.7 rebuilt byte for byte
+       and signed off in two lanes, own checks, power breakdowns and hand-off
+       of all eight
+     - +80.2, +77.9, +29.1, +36.9, +23.3, +23.2, +74.8 and +64.3 (sign-off)
+     - 0
+     - +3.7, +2.5, +5.9, +3.4, +3.5, +3.1, +2.0 and +1.7 (sign-off)
+     - 0
+     - 0 (sign-off's routing and DRC checks)
+     - 7,280, 7,304, 7,357, 7,222, 7,283, 7,283, 7,303 and 7,257
