@@ -639,15 +639,16 @@ Resets
 ------
 
 ``rst_n`` resets the core and is asynchronous to ``clk``. It enters only the
-reset synchronizer, so the top can drive it from any domain. It must stay
-low for at least four ``clk`` cycles, and the core leaves reset two ``clk``
-edges after it rises. ``hresetn`` resets the AHB slave and is timed as an
-``hclk`` input with a budget of 311 ps, so it must be asserted and released
-synchronously to ``hclk``, as AHB-Lite requires, and stay low for at least
-four ``hclk`` cycles. Either reset may be applied alone. What each does to
-the ports and registers is given in the interface note (section Resets).
-Both clocks must run while a reset is held, because gated registers see the
-reset only once their clock gates have opened.
+reset synchronizer, so the top can drive it from any domain. It must stay low
+for at least four ``clk`` cycles, and the core enters reset two ``clk`` edges
+after it falls and leaves it two ``clk`` edges after it rises. ``hresetn``
+resets the AHB slave. It may be asserted at any time and is released after an
+``hclk`` edge, as AHB-Lite requires, and it stays low for at least four
+``hclk`` cycles. Both of its edges are timed as an ``hclk`` input with a
+budget of 311 ps. Either reset may be applied alone. What each does to the
+ports and registers is given in the interface note (section Resets). Both
+clocks must run while a reset is held, because gated registers see the reset
+only once their clock gates have opened.
 
 Scan
 ----

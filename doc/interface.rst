@@ -23,19 +23,23 @@ Clocks and resets
      - AHB reset, active low, asserted at any time and released after an
        ``hclk`` edge as AHB-Lite requires
 
+Either clock may run slower than rated as long as neither period exceeds
+four times the other.
+
 Every register of the block has a synchronous reset. ``rst_n`` must be held
 low for at least four ``clk`` cycles and ``hresetn`` for at least four
 ``hclk`` cycles, because gated registers see the reset only once their clock
-gates have opened. The core logic leaves reset two ``clk`` edges after
-``rst_n`` rises. The AHB slave samples
-``hresetn`` directly for its address phase and leaves reset for the rest two
-``hclk`` edges after ``hresetn`` rises.
+gates have opened. The core logic enters reset two ``clk`` edges after
+``rst_n`` falls and leaves it two ``clk`` edges after ``rst_n`` rises. The
+AHB slave samples ``hresetn`` directly for its address phase and leaves reset
+for the rest two ``hclk`` edges after ``hresetn`` rises.
 
 Ports
 -----
 
 Every output leaves from a register. The ``scan_`` ports serve only in shift
-mode (``scan_en`` at 1) and are held at 0 in functional use.
+mode (``scan_en`` at 1): ``scan_en`` and ``scan_in`` are held at 0 in
+functional use, and ``scan_out`` is then free.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +108,12 @@ mode (``scan_en`` at 1) and are held at 0 in functional use.
 
 The three streaming ports follow valid/ready rules: a beat moves at an edge
 where valid and ready are both high, and a source holds valid and data until
-then. ``kp_ready`` and ``mp_ready`` are low while the core is in reset and in
-the cycle after it leaves reset. ``mr_valid`` is low in reset.
+then. The block raises ``mr_valid`` without waiting for ``mr_ready``.
+``kp_ready``, ``mp_ready`` and ``mr_valid`` fall at the edge after the core
+enters reset, so beats or records that move at the first three edges after
+``rst_n`` falls are lost with the batch. ``kp_ready`` and ``mp_ready`` then
+stay low while the core is in reset and in the cycle after it leaves reset,
+and ``mr_valid`` stays low until a batch sends a record.
 
 Map point beat (``mp_data``)
 ----------------------------
@@ -198,8 +206,9 @@ full is counted in ``OVERFLOW`` and left out of the list, though its descriptor
 is still stored. Items after the 512th are accepted and discarded. The load
 phase ends with the beat that has last set, and with no other beat. A beat with
 empty and last set ends the phase without an item. A beat with empty set and
-last clear has no effect. The block takes at most one map point every two
-cycles.
+last clear carries no item, though in idle it starts a batch. The load phase
+takes at most one map point every two cycles, while the two-entry port buffer
+can accept beats in consecutive cycles.
 
 Match. Keypoint beats are accepted only in this phase. Each item (empty clear)
 gets the index of its order of acceptance, from 0. The first 512 are matched,
@@ -265,7 +274,8 @@ Outcomes where requests meet
      - the phase goes on; later items are accepted and discarded until the
        beat with last
    * - a beat offered while the core is in reset
-     - not accepted; ``kp_ready`` and ``mp_ready`` are low
+     - not accepted once ``kp_ready`` and ``mp_ready`` have fallen, at the
+       edge after the core enters reset
    * - a beat offered while only the AHB side is in reset
      - no effect on the streaming ports
    * - an AHB transfer while the core is in reset
@@ -360,11 +370,18 @@ AHB-Lite slave
 
 ``hreadyout`` is high in reset. An IDLE or BUSY transfer gets a zero-wait
 OKAY. A NONSEQ or SEQ transfer to the registers goes to the core clock domain
-and back, so its data phase has wait states, about 5 to 10 ``hclk`` cycles,
-and the number is not fixed. ``hwdata`` is sampled in the first data cycle.
-``hrdata`` is valid in the cycle where ``hreadyout`` is high, and is 0 for a
-write. An ERROR response is two cycles, the first with ``hreadyout`` low and
-``hresp`` high, the second with both high.
+and back, so its data phase has wait states, about 5 to 10 ``hclk`` cycles at
+the rated clocks. The number is not fixed and grows with the ``clk`` period.
+``hwdata`` is sampled in the first data cycle. ``hrdata`` is valid in the
+cycle where ``hreadyout`` is high, and is 0 for a write. An ERROR response is
+two cycles, the first with ``hreadyout`` low and ``hresp`` high, the second
+with both high. A transfer answered with ERROR has no effect. A core reset
+can answer ERROR to a transfer whose address phase ends no later than 16
+``clk`` cycles and two ``hclk`` cycles after the core leaves reset, and to no
+later one.
+
+Each counter changes within eight cycles of the port event that it counts,
+or of the batch start for a map point that waited in the port buffer.
 
 Resets
 ------
@@ -384,11 +401,23 @@ clock domain, its registers and any batch are unaffected.
 Latency and throughput
 ----------------------
 
+A batch starts within two cycles after the last of these: its first map-point
+beat being accepted, ``CTRL.ENABLE`` being set, and the previous batch's last
+record being accepted.
+
 A keypoint accepted at edge A has its scoreboard update written at edge A + 18
 when none of its cell reads stalls and each of its candidates is granted its
 bank in the first cycle it could be; the limit is A + 20. An assertion in the
 design checks this on every such keypoint.
 
+The drain starts when the match phase ends and reads one scoreboard word a
+cycle, so ``mr_valid`` rises with the first record within 10 cycles after the
+later of the last keypoint's scoreboard update and the acceptance of the beat
+with last set, plus one cycle for each word before the first occupied one.
+
 A full batch of 512 map points and 512 keypoints, offered back to back with
 ``mr_ready`` high, completes within 4,000 cycles, counted from the first
-map-point beat offered to the last record accepted.
+map-point beat offered to the last record accepted, when the map points lie
+in random cells as in the workload run. Bank conflicts stall the gather, so a
+keypoint takes at least four cycles and at least as many as its candidates in
+any one bank.

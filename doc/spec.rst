@@ -184,11 +184,15 @@ request edge seen after its own reset, and the AHB side raises no request
 while the synchronized acknowledge is high.
 
 Each reset is synchronized in its own domain (``fm_reset_sync``) and carried
-into the other. The core reset is stretched in ``hclk`` past one handshake
-round trip, and while it is seen the slave answers ERROR. The AHB reset holds
+into the other. The core reset is stretched by 16 ``clk`` cycles, past one
+handshake round trip within the clock range of the interface note, and while
+it is seen in ``hclk`` the slave answers ERROR. The AHB reset holds
 off new requests for a few ``hclk`` cycles after it ends. The slave samples
 ``hresetn`` directly for its address phase, so a transfer in the first cycle
-after the reset is held in wait states and then performed. Every register has
+after the reset is held in wait states and then performed. An assertion of
+``hresetn`` between ``hclk`` edges is taken at the next edge, and only a
+transfer whose address phase was already taken can then reach the core, which
+the interface note allows to take effect or not. Every register has
 a synchronous reset, or none where it is always written before use, and every
 unit's clock gate is held open while the reset is asserted.
 
